@@ -101,10 +101,10 @@
       "+test=interlock",
       "+test=reset_smp",
       "+test=reset_est",
-      "+test=reset_cfg",
-      "+test=reset_all",
+      "+test=reset_cfg,reset_all",
       "+test=tables",
-      "+test=axi"
+      "+test=axi",
+      "+test=scan_capture,upper_fields,forget_hold"
     ]
   },
   "spec": "doc/plan.rst",

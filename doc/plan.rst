@@ -448,13 +448,14 @@ Verification
 This specification and the Python reference model precede the RTL. The model
 is bit exact for the sample path and writes the test vectors. The
 self-checking testbench is written from this specification, independently of
-the RTL, and its runs are selected by ``+test=NAME``. They are listed below.
+the RTL, and its tests are selected by ``+test=NAME``, where a comma-separated
+list runs several tests in order in one simulation. The tests are listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 8 58 56
 
-   * - Run
+   * - Test
      - Stimulus
      - Checks
    * - workload
@@ -493,6 +494,15 @@ the RTL, and its runs are selected by ``+test=NAME``. They are listed below.
    * - axi
      - every register, write strobes, colliding reads and writes, undefined addresses
      - register map, ordering, time-out with clk_est stopped and restarted
+   * - scan_capture
+     - test mode entered and left with every clock low, 1 to 70 captures with scan_clk held low
+     - exactly two clk_smp and two clk_est edges per capture, seen in the sample latency and the state clear sweep
+   * - upper_fields
+     - field table entries 4 and 5 captured, entry 6 disabled, entry 7 repeated with SYM_INCR bit 10 set, I converter at 0.001 of full scale
+     - update, set and swap counts, final estimator state and coefficients against the model
+   * - forget_hold
+     - HOLD and a new FORGET_SHIFT written while a 32-word buffer drains
+     - every state word equal to the model's with the old shift up to the next update
 
 Every run that exercises the estimator prints ``FIGURE update_interval``
 (mean clk_est cycles between completed updates), ``FIGURE update_latency``

@@ -12,7 +12,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from tical_model import capture, lanes, post, rls, system  # noqa: E402
+from tical_model import capture, lanes, post, refgen, rls, system  # noqa: E402
 
 OUT_DIR = ROOT / "tests" / "cases" / "bench"
 PACKAGE = ROOT / "rtl" / "tical_pkg.sv"
@@ -330,7 +330,19 @@ def generate_scenario(scn):
                   HEADER_WORDS, len(checks), len(sets_words)))
     write_hex(scn.name + "_signal.hex", 48, sf_data, "one superframe of {} beats".format(scn.sf_beats))
 
-    # register writes: estimator control first, HOLD cleared and capture enabled last
+    write_hex(scn.name + "_config.hex", 48, pair_words(config_writes(scn, stores)),
+              "address[47:32] data[31:0]")
+    if scn.name == "reload":
+        write_hex("tables_reload.hex", 48, pair_words(table_writes(reload[2], deriv_rows, tables=(0,))),
+                  "address[47:32] data[31:0]")
+    print("{}: {} sets, {} updates, T {:.4f} (true {:.4f}), {} fills".format(
+        scn.name, len(result.sets), result.updates, result.timing_phase / 65536.0, timing,
+        len(result.fills)))
+    return pulse_rows, deriv_rows
+
+
+def config_writes(scn, stores):
+    """Estimator control first, HOLD cleared and capture enabled last."""
     writes = [(REG["EST_CTRL"], 0x1 | (scn.forget_shift << 8)),
               (REG["SYM_STEP"], scn.sym_step),
               (REG["SF_LEN"], scn.sf_beats - 1),
@@ -344,14 +356,7 @@ def generate_scenario(scn):
                 writes.append((REG["SYM0" if store == 0 else "SYM1"] + 4 * w, word))
     writes.append((REG["EST_CTRL"], scn.forget_shift << 8))
     writes.append((REG["CTRL"], 0x3))
-    write_hex(scn.name + "_config.hex", 48, pair_words(writes), "address[47:32] data[31:0]")
-    if scn.name == "reload":
-        write_hex("tables_reload.hex", 48, pair_words(table_writes(reload[2], deriv_rows, tables=(0,))),
-                  "address[47:32] data[31:0]")
-    print("{}: {} sets, {} updates, T {:.4f} (true {:.4f}), {} fills".format(
-        scn.name, len(result.sets), result.updates, result.timing_phase / 65536.0, timing,
-        len(result.fills)))
-    return pulse_rows, deriv_rows
+    return writes
 
 
 def workload_fields(step):
@@ -415,6 +420,85 @@ def generate_estimator():
 
 
 # -----------------------------------------------------------------------------
+# Upper field entries
+# -----------------------------------------------------------------------------
+# Entries 4, 5 and 7 capture, and entry 6 is programmed but left disabled.
+# Entry 7 repeats with a SYM_INCR above 1024. The I converter runs at 0.001
+# full scale per reference unit, so its level sum is small enough for the low
+# bits of the gain quotient to move the gains.
+def upper_fields():
+    unused = capture.FieldEntry()
+    disabled = capture.FieldEntry(enable=False, start=1000, words=4, stride=1, sym_base=300)
+    repeated = capture.FieldEntry(enable=True, start=7000, words=8, stride=3, repeat=2,
+                                  spacing=1800, sym_base=600, store=1, sym_incr=0x52C)
+    return [unused, unused, unused, unused,
+            field(200, 32, 1, 16, 0),
+            field(11000, 8, 1, 1200, 0, last=True),
+            disabled,
+            repeated]
+
+
+def weak_converter_channels():
+    rng = random.Random(11)
+    return [system.Channel(amplitude=(0.001 if s < 8 else 0.45) * (1.0 + rng.uniform(-0.05, 0.05)),
+                           phase=math.radians(20.0), offset=rng.uniform(-0.01, 0.01),
+                           delay=0.2 + rng.uniform(-0.15, 0.15)) for s in range(16)]
+
+
+def generate_upper_fields():
+    generate_scenario(Scenario("upper_fields", upper_fields(), weak_converter_channels(),
+                               superframes=3, truth=False))
+
+
+# -----------------------------------------------------------------------------
+# Forgetting factor changed under HOLD
+# -----------------------------------------------------------------------------
+# One 32-word field is drained with FORGET_SHIFT 2. The bench sets HOLD and
+# FORGET_SHIFT 6 in one write during the drain, and the updates in flight must
+# still complete with 2. The trace gives the state of the updated sub-stream
+# after every update, so the bench can rebuild the states after any count.
+FORGET_OLD = 2
+FORGET_NEW = 6
+FORGET_AFTER = 40
+
+
+def generate_forget():
+    rng = random.Random(13)
+    scn = Scenario("forget", [field(200, 32, 1, 16, 0)], channel_set(rng, 0.2, 0.15, 20.0),
+                   superframes=2, sf_beats=4096, forget_shift=FORGET_OLD, truth=False)
+    waveform = system.Waveform.random(scn.sf_beats * 2 * scn.sym_step // 65536 + 64, scn.sym_step,
+                                      scn.seed + 100)
+    sf_data = system.superframe_beats(waveform, scn.channels, scn.sf_beats, scn.noise, scn.seed + 200)
+    stores = system.store_for_fields(waveform, scn.fields, scn.sf_beats)
+    pulse_rows, deriv_rows = system.pulse_tables(scn.sym_step)
+
+    valid = [1] * (scn.superframes * scn.sf_beats)
+    data = [sf_data[t % scn.sf_beats] for t in range(len(valid))]
+    strobe = [1 if t % scn.sf_beats == 0 else 0 for t in range(len(valid))]
+    cap_cfg = capture.CaptureConfig(cap_en=True, sf_len=scn.sf_beats - 1, sf_offset=0,
+                                    fields=scn.fields)
+    config = system.SystemConfig(cap_cfg, scn.sym_step, scn.forget_shift, est_macs())
+    result = system.run_system(config, valid, data, strobe, stores, pulse_rows, deriv_rows)
+    fill = result.fills[0]
+    records = refgen.buffer_updates(fill.words, fill.descriptor, stores, pulse_rows, deriv_rows,
+                                    0, scn.sym_step)
+    trace = rls.run([r.as_tuple() for r in records], scn.forget_shift)
+
+    header = [scn.sf_beats, FORGET_OLD, FORGET_NEW, FORGET_AFTER, len(trace)]
+    header.extend([0] * (HEADER_WORDS - len(header)))
+    words = []
+    for sub, state in trace:
+        words.append(sub)
+        words.extend(state.par_words()[:3])
+        words.extend(state.cov_words()[:5])
+    write_hex("forget_expect.hex", 64, header + words,
+              "header {}, then per update: sub-stream, par words 0-2, cov words 0-4".format(HEADER_WORDS))
+    write_hex("forget_signal.hex", 48, sf_data, "one superframe of {} beats".format(scn.sf_beats))
+    write_hex("forget_config.hex", 48, pair_words(config_writes(scn, stores)), "address[47:32] data[31:0]")
+    print("forget: {} updates in the first buffer".format(len(trace)))
+
+
+# -----------------------------------------------------------------------------
 # Capture overrun
 # -----------------------------------------------------------------------------
 # With HOLD set no buffer is released, so a repeated field fills the ring and
@@ -452,6 +536,8 @@ def main():
     generate_sample_path(rng)
     generate_estimator()
     generate_overrun()
+    generate_upper_fields()
+    generate_forget()
 
 
 if __name__ == "__main__":

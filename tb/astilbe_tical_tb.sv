@@ -164,11 +164,14 @@ module astilbe_tical_tb;
     end
   end
 
+  bit scan_running;
+
   initial begin : scan_clock
     scan_clk = 1'b0;
+    scan_running = 1'b1;
     forever begin
       #5.0;
-      scan_clk = ~scan_clk;
+      if (scan_running || scan_clk) scan_clk = ~scan_clk;
     end
   end
 
@@ -196,12 +199,13 @@ module astilbe_tical_tb;
   end
 
   always @(posedge clk_smp) begin
-    if (scan_out !== 8'h00) fail($sformatf("scan_out %h in functional mode", scan_out));
+    if (!test_mode && scan_out !== 8'h00) fail($sformatf("scan_out %h in functional mode", scan_out));
   end
 
   // fec_out_data seen at an edge must equal fec_in_data as it stood at the
   // edge two cycles earlier. The bus has no reset, so the check starts once
-  // both stages have been loaded.
+  // both stages have been loaded. In test mode the stages run on scan_clk,
+  // so the check starts again after test mode.
   logic [263:0] fec_seen [3];
   int           fec_edges;
   longint       fec_checked;
@@ -222,6 +226,7 @@ module astilbe_tical_tb;
     fec_seen[2] = fec_seen[1];
     fec_seen[1] = fec_seen[0];
     fec_seen[0] = fec_in_data;
+    if (test_mode) fec_edges = -1;
     if (fec_edges >= 3) begin
       fec_checked++;
       if (fec_out_data !== fec_seen[2]) begin
@@ -505,7 +510,8 @@ module astilbe_tical_tb;
     end
     cfg_reset_edges = rst_cfg_n ? 0 : cfg_reset_edges + 1;
 
-    if (!cfg_active) begin
+    // the slave runs on scan_clk in test mode
+    if (!cfg_active || test_mode) begin
       writes_open = 0;
       reads_open = 0;
       b_held = 1'b0;
@@ -623,6 +629,7 @@ module astilbe_tical_tb;
   bit           scoreboard_on;
   int           output_mismatches;
   bit           smp_data_noted;
+  bit           sample_check_off;
 
   function automatic coef_word_t coef_pack(input logic [15:0] gain, input logic [15:0] offset,
                                            input logic [17:0] delay);
@@ -644,6 +651,7 @@ module astilbe_tical_tb;
     scoreboard_on = 1'b1;
     output_mismatches = 0;
     smp_data_noted = 1'b0;
+    sample_check_off = 1'b0;
   end
 
   function automatic int history_sample(input int converter, input longint index);
@@ -715,7 +723,7 @@ module astilbe_tical_tb;
       pending.delete();
       expected_beats.delete();
       expected_cycle.delete();
-    end else begin
+    end else if (!sample_check_off) begin
       if (smp_in_valid === 1'b1) begin
         record.edge_index = now;
         record.data = smp_in_data;
@@ -732,7 +740,9 @@ module astilbe_tical_tb;
   always @(posedge clk_smp) begin
     logic [47:0] expected;
     longint      latency;
-    if (smp_active && smp_out_valid === 1'b1) begin
+    if (sample_check_off) begin
+      // beats around test mode are checked by the test itself
+    end else if (smp_active && smp_out_valid === 1'b1) begin
       if (expected_beats.size() == 0) begin
         fail("smp_out_valid with no input beat outstanding");
       end else begin
@@ -1959,9 +1969,228 @@ module astilbe_tical_tb;
   endtask
 
   // ===========================================================================
+  // Test mode
+  // ===========================================================================
+  // scan_clk is held low through test mode, so every capture acts on the
+  // functional state, both in the RTL and in a netlist with scan chains, where
+  // a shift edge would load the chains instead. Each mode change is made
+  // while every clock is low, so that no domain sees an extra edge.
+  localparam real CAPTURE_LOW_NS  = 12.0;
+  localparam real CAPTURE_HIGH_NS = 10.0;
+
+  longint func_smp_rises;
+
+  initial func_smp_rises = 0;
+
+  always @(posedge clk_smp) begin
+    if (!test_mode) func_smp_rises <= func_smp_rises + 1;
+  end
+
+  task automatic wait_clocks_low();
+    do #0.05; while (clk_smp || clk_cfg || clk_est || clk_fec || scan_clk);
+  endtask
+
+  // Test entry, captures with scan_en low for 12 ns each, and test exit
+  task automatic test_mode_captures(input int captures);
+    wait_clocks_low();
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    #(CAPTURE_HIGH_NS);
+    repeat (captures) begin
+      scan_en = 1'b0;
+      #(CAPTURE_LOW_NS);
+      scan_en = 1'b1;
+      #(CAPTURE_HIGH_NS);
+    end
+    wait_clocks_low();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+  endtask
+
+  // A beat's valid is out after 20 clk_smp edges, counting the one that
+  // takes it, so the functional edges that it needs around a test mode
+  // entry show the capture edges of clk_smp
+  task automatic smp_capture_round(input int captures);
+    longint start;
+    int     edges;
+
+    @(posedge clk_smp);
+    #(SKEW);
+    start = func_smp_rises;
+    smp_in_valid = 1'b1;
+    smp_in_data = random_beat();
+    @(posedge clk_smp);
+    #(SKEW);
+    smp_in_valid = 1'b0;
+    wait_smp(4);
+    test_mode_captures(captures);
+    edges = -1;
+    for (int i = 0; i < 40 && edges < 0; i++) begin
+      @(negedge clk_smp);
+      if (smp_out_valid === 1'b1) edges = int'(func_smp_rises - start);
+    end
+    $display("%0d captures: smp_out_valid after %0d functional clk_smp edges", captures, edges);
+    check(edges == SMP_LATENCY - 2 * captures,
+          $sformatf("%0d captures: smp_out_valid after %0d functional edges, expected %0d", captures,
+                    edges, SMP_LATENCY - 2 * captures));
+    wait_smp(40);
+  endtask
+
+  // A clear sweep takes 128 clk_est edges. Test mode is entered just after
+  // CLEAR, so the sweep advances only by the capture pulses until the exit,
+  // and EST_STATUS.IDLE is read at once after it. 70 captures of two edges
+  // end the sweep and of one edge do not, and 44 captures end it only at
+  // three edges or more.
+  task automatic est_capture_round(input int captures, input bit idle);
+    logic [31:0] status;
+
+    write_reg(REG_EST_CTRL, 32'h0000_0603);
+    test_mode_captures(captures);
+    read_reg(REG_EST_STATUS, status);
+    $display("%0d captures after CLEAR: EST_STATUS.IDLE %0d", captures, status[0]);
+    check(status[0] === idle,
+          $sformatf("%0d captures after CLEAR: EST_STATUS.IDLE %0d, expected %0d", captures,
+                    status[0], idle));
+    wait_estimator_idle();
+    expect_cleared_states();
+  endtask
+
+  task automatic test_scan_capture();
+    drive_idle(4);
+    wait_drained();
+    sample_check_off = 1'b1;
+    scan_running = 1'b0;
+    wait (scan_clk == 1'b0);
+
+    smp_capture_round(0);
+    smp_capture_round(1);
+    smp_capture_round(3);
+    est_capture_round(70, 1'b1);
+    est_capture_round(44, 1'b0);
+
+    // every domain is reset after test mode, as the scan load would set it
+    scan_running = 1'b1;
+    fork
+      pulse_reset(0, rst_smp_min_ns);
+      pulse_reset(1, rst_cfg_min_ns);
+      pulse_reset(2, rst_est_min_ns);
+    join
+    wait_cfg(4);
+    sample_check_off = 1'b0;
+    wait_est_reset_clear();
+    wait_estimator_idle();
+    expect_reg(REG_ID, ID_VALUE);
+    expect_reg(REG_EST_CTRL, 32'h0000_0601);
+    drive_random(200, 80);
+    wait_drained();
+  endtask
+
+  // ===========================================================================
+  // Upper field entries and forgetting factor
+  // ===========================================================================
+  // The model counts beats from rst_smp_n, so the scenario starts from a
+  // clk_smp reset after any earlier test
+  task automatic test_upper_fields();
+    reset_smp_est();
+    run_scenario("upper_fields", 16'h4000);
+  endtask
+
+  localparam int TRACE_MAX = HEADER + 9 * 128;
+
+  logic [63:0] forget_trace [TRACE_MAX];
+
+  // HOLD and a new FORGET_SHIFT in one write while a buffer drains. Every
+  // update accepted before HOLD completes with the old shift, so the states
+  // equal the model's after the same count of updates.
+  task automatic test_forget_hold();
+    logic [31:0] first;
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] expected [256];
+    int          updates;
+    int          word;
+    int          sub;
+
+    reset_smp_est();
+    for (int i = 0; i < PAIRS_MAX; i++) begin
+      scn_config[i] = '1;
+      scn_tables[i] = '1;
+    end
+    $readmemh("tests/cases/bench/forget_signal.hex", scn_signal);
+    $readmemh("tests/cases/bench/forget_config.hex", scn_config);
+    $readmemh("tests/cases/bench/forget_expect.hex", forget_trace);
+    $readmemh("tests/cases/bench/tables_4000.hex", scn_tables);
+    scn_sf_beats = int'(forget_trace[0]);
+    scn_superframes = 2;
+    wait_estimator_idle();
+    write_pairs(scn_tables);
+    read_reg(REG_UPDATES, first);
+    write_pairs(scn_config);
+
+    fork
+      stream_scenario_plain();
+      begin
+        do read_reg(REG_UPDATES, value);
+        while (value - first < 32'(forget_trace[3]));
+        write_reg(REG_EST_CTRL, 32'h1 | (32'(forget_trace[2]) << 8));
+        wait_estimator_idle();
+        read_reg(REG_UPDATES, value);
+        updates = int'(value - first);
+        $display("HOLD and FORGET_SHIFT %0d after %0d updates", forget_trace[2], updates);
+        check(updates <= int'(forget_trace[4]),
+              $sformatf("%0d updates, the buffer holds %0d", updates, forget_trace[4]));
+
+        // states after that many updates with the old shift
+        for (int w = 0; w < 256; w++) expected[w] = cleared_word(w);
+        for (int i = 0; i < updates && i < int'(forget_trace[4]); i++) begin
+          sub = int'(forget_trace[HEADER + 9 * i]);
+          for (int j = 0; j < 3; j++) expected[8 * sub + j] = forget_trace[HEADER + 9 * i + 1 + j];
+          for (int j = 0; j < 5; j++) expected[128 + 8 * sub + j] = forget_trace[HEADER + 9 * i + 4 + j];
+        end
+        for (int s = 0; s < 16; s++) begin
+          for (int i = 0; i < 8; i++) begin
+            word = (i < 3) ? 8 * s + i : 128 + 8 * s + (i - 3);
+            read_reg(REG_STATE + 16'(8 * word), low);
+            read_reg(REG_STATE + 16'(8 * word + 4), high);
+            check({high, low} === expected[word],
+                  $sformatf("state word %0d after HOLD: %h, model %h", word, {high, low}, expected[word]));
+          end
+        end
+        expect_reg(REG_EST_CTRL, 32'h1 | (32'(forget_trace[2]) << 8), 32'h0000_0F03);
+      end
+    join
+    write_reg(REG_EST_CTRL, 32'(forget_trace[2]) << 8);
+    wait_drained();
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
+  task automatic run_test(input string name);
+    case (name)
+      "workload":      test_workload();
+      "sample_path":   test_sample_path();
+      "phases":        test_phases();
+      "timing_phase":  test_timing_phase();
+      "carrier_phase": test_carrier_phase();
+      "interlock":     test_interlock();
+      "reset_smp":     test_reset_smp();
+      "reset_est":     test_reset_est();
+      "reset_cfg":     test_reset_cfg();
+      "reset_all":     test_reset_all();
+      "tables":        test_tables();
+      "axi":           test_axi();
+      "scan_capture":  test_scan_capture();
+      "upper_fields":  test_upper_fields();
+      "forget_hold":   test_forget_hold();
+      default:         fail($sformatf("no test named %s", name));
+    endcase
+  endtask
+
   initial begin : main
+    int start;
+
     errors = 0;
     checks = 0;
     background_on = 1'b0;
@@ -1986,21 +2215,14 @@ module astilbe_tical_tb;
 
     release_all_resets();
 
-    case (test_name)
-      "workload":      test_workload();
-      "sample_path":   test_sample_path();
-      "phases":        test_phases();
-      "timing_phase":  test_timing_phase();
-      "carrier_phase": test_carrier_phase();
-      "interlock":     test_interlock();
-      "reset_smp":     test_reset_smp();
-      "reset_est":     test_reset_est();
-      "reset_cfg":     test_reset_cfg();
-      "reset_all":     test_reset_all();
-      "tables":        test_tables();
-      "axi":           test_axi();
-      default:         fail($sformatf("no test named %s", test_name));
-    endcase
+    // a run may name several tests, separated by commas, which run in order
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
 
     check(fec_checked > 100, $sformatf("only %0d fec cycles checked", fec_checked));
     check(expected_beats.size() == 0 && pending.size() == 0, "output beats missing at the end");
