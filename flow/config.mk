@@ -101,17 +101,17 @@ export POST_CTS_TCL            =  $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING  =  1
 export PROJECT_SDC             =  $(PROJECT_ROOT)/constraints/func.sdc
 export CTS_ARGS                =  -sink_clustering_enable -repair_clock_nets \
-                                  -buf_list BUFx24_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL \
+                                  -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx12f_ASAP7_75t_SL \
                                   -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-                                  -clk_nets {smp_clk est_clk cfg_clk fec_clk scan_clk_trunk}
+                                  -clk_nets {smp_clk est_clk cfg_clk fec_clk}
 export HOLD_SLACK_MARGIN       =  20
 
 # -----------------------------------------------------------------------------
 # Routing and final report
 # -----------------------------------------------------------------------------
-# No repair after global routing, so a routed run shows the timing that the
-# tree and the post-tree repair left.
-export SKIP_INCREMENTAL_REPAIR =  1
+# Global-route parasitics cost route3 55 ps of setup and 38 ps of hold at
+# FF against the tree's estimate, so timing is repaired again on them.
+export SKIP_INCREMENTAL_REPAIR =  0
 
 # The kit has no antenna rules, and one antenna check of the routed block
 # took 35 minutes, so the repair loop after detailed routing is skipped and

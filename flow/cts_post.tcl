@@ -127,6 +127,7 @@ proc cts_delay_until {name pin load_pins measure} {
       }
       incr count
     }
+    detailed_placement
     estimate_parasitics -placement
     set previous $gap
     set gap  [uplevel 1 $measure]
@@ -151,16 +152,29 @@ proc cts_arrival {name} {
 }
 
 # -----------------------------------------------------------------------------
+# clk_smp raw clock delayed to clk_est
+# -----------------------------------------------------------------------------
+# scan_clk reaches both OCCs at the same time, but the clk_smp trunk is the
+# shorter one. Its raw clock is delayed at the OCC until it arrives with
+# clk_est's, so that both OCCs see the same offset between their capture and
+# shift paths.
+set smp_raw_loads [get_pins -of_objects [get_nets clk_smp_trunk] -filter "direction == input"]
+cts_delay_until cts_smp_delay [[$block findInst u_occ_smp.u_mode_mux] findITerm B2] $smp_raw_loads \
+  {expr {[cts_arrival u_occ_est.u_mode_mux/B2] - [cts_arrival u_occ_smp.u_mode_mux/B2]}}
+
+# -----------------------------------------------------------------------------
 # clk_cfg delayed to clk_smp
 # -----------------------------------------------------------------------------
 # clk_cfg and clk_smp share a source and their crossing paths are timed, but
-# the clk_cfg tree is a fifth of the size and arrives earlier.
+# the clk_cfg tree is a fifth of the size and arrives earlier. The delay goes
+# on the raw clock ahead of the test mux, so that the scan_clk path in the
+# test modes does not carry it.
 set smp_registers [all_registers -clock [get_clocks clk_smp] -clock_pins]
 set cfg_registers [all_registers -clock [get_clocks clk_cfg] -clock_pins]
 set smp_mean      [cts_mean_arrival $smp_registers]
 
 cts_delay_until cts_cfg_delay \
-  [[$block findInst u_tmux_cfg.u_mode_mux] findITerm Y] {} \
+  [[$block findInst u_tmux_cfg.u_mode_mux] findITerm B2] [get_pins u_tmux_cfg.u_mode_mux/B2] \
   {expr {$smp_mean - [cts_mean_arrival $cfg_registers]}}
 
 # -----------------------------------------------------------------------------
@@ -168,12 +182,10 @@ cts_delay_until cts_cfg_delay \
 # -----------------------------------------------------------------------------
 # The OCC's own flops stay on the raw clock in every mode, right behind the
 # port buffer, while the tree behind the mode mux arrives later, and later
-# still in capture (through the gate and the shift mux). The flops are delayed
-# to the functional tree's mean plus half the capture offset, which this mode
-# shows at the mode mux because the shift mux passes the gate. The shift
-# offset is only reported: with scan_clk entering at the left edge it exceeds
-# the skew limit alone, and in shift the OCC flops share no path with the
-# scan_clk tree.
+# still in capture (through the gate and the shift mux) and in shift (through
+# the scan_clk trunk). The flops are delayed to the functional tree's mean
+# plus half the larger test-mode offset. The func SDC shows the capture path
+# at the mode mux, because the shift mux passes the gate there.
 foreach {occ clock} {u_occ_smp clk_smp u_occ_est clk_est} {
   set tree_pins {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
@@ -184,25 +196,20 @@ foreach {occ clock} {u_occ_smp clk_smp u_occ_est clk_est} {
   set functional [cts_arrival $occ.u_mode_mux/B2]
   set capture    [cts_arrival $occ.u_mode_mux/A2]
   set shift      [expr {$capture + [cts_arrival $occ.u_shift_mux/A2] - [cts_arrival $occ.u_shift_mux/B2]}]
-  set target     [expr {[cts_mean_arrival $tree_pins] + ($capture - $functional) / 2}]
+  set target     [expr {[cts_mean_arrival $tree_pins] + (max($capture, $shift) - $functional) / 2}]
   utl::info FLW 913 [format "%s test-mode offsets: capture %.1f ps, shift %.1f ps" \
     $occ [expr {$capture - $functional}] [expr {$shift - $functional}]]
 
   set leaves {}
-  foreach inst [$block getInsts] {
-    if {[string match "${occ}.*" [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
-      set clock_pin [$inst findITerm CLK]
-      dict lappend leaves [[$clock_pin getNet] getName] $clock_pin
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[string match "${occ}.*" [get_full_name $pin]]} {
+      dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
   set index 0
-  dict for {net clock_pins} $leaves {
-    set names {}
-    foreach clock_pin $clock_pins {
-      lappend names "[[$clock_pin getInst] getName]/CLK"
-    }
-    set sta_pins [get_pins $names]
-    cts_delay_until [string map {u_occ cts_occ} $occ]_delay_$index [lindex $clock_pins 0] $names \
+  dict for {net sta_pins} $leaves {
+    cts_delay_until [string map {u_occ cts_occ} $occ]_delay_$index \
+      [sta::sta_to_db_pin [lindex $sta_pins 0]] $sta_pins \
       {expr {$target - [cts_mean_arrival $sta_pins]}}
     incr index
   }

@@ -67,28 +67,99 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # -----------------------------------------------------------------------------
-# Clock port buffers
+# Clock selectors in SLVT
 # -----------------------------------------------------------------------------
-# Without a buffer at the pin, the port's driver carries the whole trunk wire.
-# The buffer is not one of the tree's own cells, because the tree builder
-# skips a net that already holds one of those (CTS-0105). Its output net is
-# named for CTS_ARGS, which lists scan_clk_trunk among the roots and leaves
-# the OCC's raw clock nets to the port buffer alone.
-set core [$block getCoreArea]
+# The RTL instantiates the selector cells in RVT. Every clock edge passes two
+# of them, so they are swapped to the SLVT masters of the same function.
+set db [ord::get_db]
 
-foreach port {clk_smp clk_est clk_cfg clk_fec scan_clk} {
-  set pin_box [[$block findBTerm $port] getBBox]
-  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu)}]
-  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu)}]
-  insert_buffer -net $port -buffer_cell BUFx16f_ASAP7_75t_SL \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name cts_port_$port -net_name ${port}_trunk
-
-  set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
-  [[$buffer findITerm Y] getNet] rename ${port}_trunk
+foreach inst [$block getInsts] {
+  if {![regexp {^u_(occ|tmux)_[a-z]+\.} [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICG|AO22|INV)x\d+_ASAP7_75t_R$} $master]} {
+    continue
+  }
+  $inst swapMaster [$db findMaster [regsub {_R$} $master _SL]]
 }
 
+# -----------------------------------------------------------------------------
+# Clock port trunks
+# -----------------------------------------------------------------------------
+# Without a buffer at the pin, the port's driver carries the whole trunk wire.
+# Each port gets a buffer beside its pin, and a trunk longer than 110 um gets
+# a second one at the centre of its loads, because on M5 a buffer stage costs
+# more than the wire that it saves up to that length. The buffers are fixed,
+# because the tree builder moves the driver of a root net that it is given to
+# the root of that tree. The OCC's raw clock and the scan_clk net to the four
+# selectors are not given to the builder.
+proc cts_port_trunk {port} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set net   [[$block findBTerm $port] getNet]
+
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x / double($dbu)}]
+    set sum_y [expr {$sum_y + $y / double($dbu)}]
+    lappend loads $iterm
+  }
+  set end_x [expr {$sum_x / [llength $loads]}]
+  set end_y [expr {$sum_y / [llength $loads]}]
+
+  set pin_box [[$block findBTerm $port] getBBox]
+  set start_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
+  set start_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
+  set length  [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+  set stages  [expr {max(1, int(ceil($length / 110.0)))}]
+
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+
+  set buffers {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {$stages == 1 ? 0.0 : $stage / double($stages - 1)}]
+    set x [expr {$start_x + $fraction * ($end_x - $start_x)}]
+    set y [expr {$start_y + $fraction * ($end_y - $start_y)}]
+    set master [expr {$stage == 0 ? "BUFx16f_ASAP7_75t_SL" : "BUFx12f_ASAP7_75t_SL"}]
+    set next_name [expr {$stage == $stages - 1 ? "${port}_trunk" : "${port}_trunk_$stage"}]
+
+    set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster $master] cts_port_${port}_$stage]
+    set next_net [odb::dbNet_create $block $next_name]
+    $next_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next_net
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    set net $next_net
+  }
+
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  utl::info FLW 903 [format "%s: %d trunk buffers over %.1f um to (%.1f, %.1f)" \
+    $port $stages $length $end_x $end_y]
+  return $buffers
+}
+
+set trunk_buffers {}
+foreach port {clk_smp clk_est clk_cfg clk_fec scan_clk} {
+  lappend trunk_buffers {*}[cts_port_trunk $port]
+}
+
+global_connect
 detailed_placement
+
+foreach buffer $trunk_buffers {
+  $buffer setPlacementStatus FIRM
+}
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins off the tree
