@@ -91,7 +91,7 @@ estimate_parasitics -placement
 foreach leaf $macro_leaves {
   lassign $leaf net load_pins master x y
   insert_buffer -net $net -load_pins $load_pins -buffer_cell $master -location [list $x $y] \
-    -buffer_name cts_macro_leaf -net_name cts_macro_leaf
+    -buffer_name cts_macro_leaf -net_name cts_macro_clk
   utl::info FLW 911 "$load_pins: leaf beside the pins, fed from $net"
 }
 
