@@ -78,11 +78,39 @@ ci: test-model check-occ check-reset
 	$(MAKE) check-floorplan NUM_CORES=$(CI_CORES)
 
 # -----------------------------------------------------------------------------
+# ECO on the routed block
+# -----------------------------------------------------------------------------
+# The ECO is a variant of its own. It repairs shift-mode hold, buffers the
+# output ports and repairs the functional mode on extracted parasitics, routes
+# the changed nets, and then runs the flow's final report and GDS on it.
+BASE_RESULTS    = $(FLOW_WORK)/results/asap7/astilbe_tical/base
+RESULTS         = $(FLOW_WORK)/results/asap7/astilbe_tical/eco
+ECO_HOLD_MARGIN = 5
+ECO_RUN         = $(ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+.PHONY: eco
+
+eco: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds
+	mkdir -p $(FLOW_WORK)/objects/asap7/astilbe_tical/eco
+	cp -r $(FLOW_WORK)/objects/asap7/astilbe_tical/base/. $(FLOW_WORK)/objects/asap7/astilbe_tical/eco/
+	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=eco_shift \
+	  ECO_INPUT=$(BASE_RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc
+	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_INPUT=$(RESULTS)/eco_shift.odb ECO_SDC=$(CURDIR)/constraints/func.sdc
+	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
+	$(ECO_RUN) do-6_report
+	$(ECO_RUN) do-gds
+
+$(BASE_RESULTS)/6_final.gds:
+	$(ORFS) finish
+
+# -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 # Each Liberty view is written in a session with one corner loaded, because
 # with both loaded the fast view takes the slow clock-to-output delays.
-RESULTS        = $(FLOW_WORK)/results/asap7/astilbe_tical/base
 VIEWS          = build/views
 
 .PHONY: views signoff check-scan
@@ -90,11 +118,11 @@ VIEWS          = build/views
 check-scan:
 	bash scripts/scan_shift_sim.sh $(PLACED_ODB)
 
-views: final
+views: eco
 	mkdir -p $(VIEWS)
-	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ECO_RUN) do-generate_abstract CORNERS=slow
 	cp $(RESULTS)/astilbe_tical_slow.lib $(VIEWS)/
-	$(ORFS) do-generate_abstract CORNERS=fast
+	$(ECO_RUN) do-generate_abstract CORNERS=fast
 	cp $(RESULTS)/astilbe_tical_fast.lib $(VIEWS)/
 	cp $(RESULTS)/astilbe_tical.lef $(VIEWS)/
 	cp $(RESULTS)/6_final.gds $(VIEWS)/astilbe_tical.gds
@@ -114,8 +142,8 @@ SIGNOFF_CORES ?= 8
 signoff: views
 	signoff run signoff/astilbe_tical.toml -j $(SIGNOFF_CORES)
 	bash scripts/clock_report.sh $(FINAL_ODB) build/clock_report \
-	  build/signoff/astilbe_tical/parasitics/slow.spef \
-	  build/signoff/astilbe_tical/parasitics/fast.spef
+	  build/signoff/astilbe_tical/parasitics/SS.spef \
+	  build/signoff/astilbe_tical/parasitics/FF.spef
 	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/slvt_share.tcl
 	$(MAKE) check-floorplan CHECK_ODB=$(FINAL_ODB)
 	bash scripts/scan_shift_sim.sh $(FINAL_ODB)

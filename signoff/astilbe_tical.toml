@@ -6,15 +6,17 @@ design         = "design.json"
 patience       = 3
 related_clocks = [["clk_smp", "clk_cfg"]]
 
-# The flow folder is a variable so that another run can be judged with
-# -D flow=build/NAME.
+# The flow folder and the layout's variant are variables, so that another
+# run can be judged with -D flow=build/NAME, and the routed database before
+# the ECO with -D variant=base.
 [vars]
-flow = "build/flow"
+flow    = "build/flow"
+variant = "eco"
 
 [files]
 synth = "$flow/results/asap7/astilbe_tical/base/1_2_yosys.v"
-odb   = "$flow/results/asap7/astilbe_tical/base/6_final.odb"
-gds   = "$flow/results/asap7/astilbe_tical/base/6_final.gds"
+odb   = "$flow/results/asap7/astilbe_tical/$variant/6_final.odb"
+gds   = "$flow/results/asap7/astilbe_tical/$variant/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,87 @@
+# =============================================================================
+# eco_route.tcl   Functional repair and routing of the ECO
+# =============================================================================
+source [file join [file dirname [info script]] eco_load.tcl]
+
+# Cells of the shift-mode step, whose nets are not yet routed
+set block [ord::get_db_block]
+set changed_names {}
+set listing [open $::env(RESULTS_DIR)/eco_shift_changed.txt r]
+foreach name [split [read $listing] "\n"] {
+  if {$name ne ""} {
+    lappend changed_names $name
+  }
+}
+close $listing
+
+global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Output port buffers
+# -----------------------------------------------------------------------------
+# buffer_ports skips outputs that case analysis holds constant, so scan_out
+# leaves its test_mode gate through the port. Each such port gets a buffer.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net    [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 1000) / 1000.0}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000) / 1000.0}]
+  insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_R -location [list $x $y] \
+    -buffer_name eco_port_buffer -net_name eco_port_net
+}
+
+# -----------------------------------------------------------------------------
+# Slew, setup and hold in the functional mode
+# -----------------------------------------------------------------------------
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+set changed [eco_changed_insts]
+eco_legalise $changed
+foreach name $changed_names {
+  lappend changed [$block findInst $name]
+}
+
+# -----------------------------------------------------------------------------
+# Routing of the changed nets
+# -----------------------------------------------------------------------------
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again. Supply nets keep theirs.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 952 "[llength $changed] cells changed, [dict size $nets] nets routed again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# -----------------------------------------------------------------------------
+# Fill and supplies
+# -----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
