@@ -254,10 +254,18 @@ module astilbe_tical_tb;
     rst_est_min_ns = 16.0;
   end
 
-  // Bench copies of the two-flop release of each domain's reset
+  // Bench copies of the two-flop release of each domain's reset. Netlist
+  // runs start every variable at a random value, and the resets are low
+  // from time zero without a falling edge, so the copies start cleared.
   logic [1:0] smp_release;
   logic [1:0] cfg_release;
   logic [1:0] est_release;
+
+  initial begin
+    smp_release = 2'b00;
+    cfg_release = 2'b00;
+    est_release = 2'b00;
+  end
 
   always @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) smp_release <= 2'b00;
