@@ -426,6 +426,38 @@ clk_smp and clk_cfg come from the same source, and paths between them are
 timed in both directions. Their trees are balanced to each other, so that the
 difference of their insertion delays stays within the skew limit.
 
+Tree Construction
+-----------------
+
+The clock hooks of the flow build the trees as follows. The placed roots sit
+at the centre of their domain's sinks, which lies nearer the core centre than
+the plan's positions, because every domain spans the core from west to east.
+
+1. Each root cell (both levels of a controller, its gate, inverters and
+   control flops) is moved to the centre of its domain's sinks, and its
+   cells are swapped to the SLVT masters of the same function.
+2. Each clock port gets one BUFx16f beside its pin. A trunk longer than 110 µm
+   gets a second buffer at the centre of its loads, because a buffer stage
+   costs more than the wire it saves up to that length. Only scan_clk, whose
+   trunk to the four roots is 124 µm, has one. The trunk buffers are fixed.
+3. Every SRAM clock pin is held off the tree, and the tree builder makes
+   SLVT BUFx12f trees in clusters of 30 sinks within 60 µm.
+4. Each SRAM gets a leaf buffer of its own beside its clock pins, fed from the
+   net above the nearest register leaf.
+5. The raw clk_smp clock is delayed at its controller until it arrives with
+   clk_est's, because scan_clk reaches both controllers at the same time and
+   the two controllers then show the same offsets between their modes.
+6. clk_cfg is delayed ahead of its test multiplexer until its mean arrival
+   equals clk_smp's, so that the scan_clk path does not carry the delay.
+7. The controller's control flops stay on the raw clock. They are delayed to
+   the tree's mean arrival plus half the larger of the capture and shift
+   offsets, so that they fall within the skew limit in all three modes.
+
+In shift every domain runs on scan_clk, and the clk_cfg tree then arrives
+ahead of the clk_smp tree by about the clk_cfg delay. The hold paths from
+clk_cfg to clk_smp that this opens are repaired after routing with the shift
+constraints, in the ECO stage of the flow.
+
 Power
 =====
 

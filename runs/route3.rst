@@ -38,3 +38,51 @@ resource used). With parasitics estimated on the global routes, setup at SS
 was -53.5 ps (TNS -1,027 ps) against -74.6 ps in route2, and hold was +30.4 ps
 at SS and -18.4 ps at FF against -130.5 and -96.5 ps. Detailed routing of
 route3 was not started in this session.
+
+Detailed routing of route3 converged in 51 minutes at 8 threads, from
+30,939 violations after the first pass to none after the seventh, with
+629,941 µm of wire. Fill, the final report and GDS followed, so route3 is
+the first routed and streamed database of the full design. Its whole
+sign-off run (``signoff run signoff/astilbe_tical.toml -D flow=build/route3
+-D variant=base``) ended with SIGNOFF FAIL. The table lists each check that
+did not pass.
+
+=============  ==================================================================
+Check          Result on route3
+=============  ==================================================================
+placement      passed; failed only because its pending row was still listed
+macros         passed; as above
+grid           passed; as above
+routing        0 router violations; as above
+antenna        passed (the kit has no antenna rules); as above
+drc            0 violations on 79 of 391 windows, 41,970 markers of stock rules
+lvs            passed (traced to the cells' pins); as above
+corners        passed; as above
+rtl, equiv     did not run: the netlist declared 11 names twice
+structure      as above
+crossings      as above
+power, ir      as above
+gatesim        synthesised netlist: every run failed at 1 ns, see below
+parasitics     11 nets without parasitics, the same 11 names
+slack          setup -67.1 ps at SS (28 endpoints), hold -10.0 ps at FF,
+               shift hold -19.2 ps at FF (75 endpoints)
+clocks         clock pin slew 95.0 ps at TT on 10 pins (limit 60)
+electrical     21 pins over 320 ps of slew at SS, 8 scan_out ports without
+               a buffer
+record         no row yet
+=============  ==================================================================
+
+Three faults of the project followed from it. The SRAM leaf buffers and
+their nets shared one name stem, so the netlist declared
+``cts_macro_leaf12946`` both as a cell and as a wire and Yosys stopped
+(``Cannot add cell ... because a signal with the same name was already
+created``). The leaf nets now have their own stem, and the final report
+renames any net that repeats a cell name. The bench's copies of the reset
+release started undefined, so a netlist run that starts every variable at a
+random value checked ``smp_out_data`` before the first reset edge. The
+copies now start cleared. The shift-mode hold misses run from the clk_cfg
+field table to the clk_smp capture unit, because in shift the clk_cfg tree
+arrives ahead of the clk_smp tree. The ECO stage repairs them with the shift
+constraints. On route3 its first step inserted 411 hold buffers, and its
+second read the same setup slack as sign-off (-67.1 ps) before repairing
+it. Detailed routing of that ECO was not run on route3.

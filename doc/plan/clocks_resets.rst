@@ -14,7 +14,8 @@ Clock Controller
 
 The controller is built from kit cells placed by name in its RTL, so synthesis
 cannot restructure the clock path. It contains one clock gate and a two-level
-multiplexer made of two AO22x2 cells with their select inverters.
+multiplexer made of two AO22x2 cells with their select inverters. The RTL
+names the RVT cells, and the layout uses the SLVT cells of the same function.
 
 =============  ==================  ==============================================
 Instance       Cell                Function
