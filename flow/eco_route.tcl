@@ -39,6 +39,35 @@ foreach bterm [$block getBTerms] {
 }
 
 # -----------------------------------------------------------------------------
+# Clock pin slew
+# -----------------------------------------------------------------------------
+# Sign-off holds clock pins to 60 ps of slew at the typical corner, which this
+# session does not load. The slew on a leaf net comes mostly from its wire,
+# so it differs little between corners. Registers that see more than 55 ps at
+# the slow corner get a buffer of their own at their centre, fed from their
+# leaf net.
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] > 55.0} {
+    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+dict for {net pins} $slow_pins {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x / 1000.0}]
+    set sum_y [expr {$sum_y + $y / 1000.0}]
+  }
+  set count [llength $pins]
+  insert_buffer -net $net -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_SL \
+    -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+    -buffer_name eco_clock_leaf -net_name eco_clock_net
+  utl::info FLW 953 "$net: $count clock pins over 55 ps moved to a buffer of their own"
+}
+
+# -----------------------------------------------------------------------------
 # Slew, setup and hold in the functional mode
 # -----------------------------------------------------------------------------
 repair_design -verbose
