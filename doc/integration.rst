@@ -19,7 +19,12 @@ The chip contains two instances, one for each polarization. Each instance has
 its own converter pair, frame strobe, AXI4-Lite port, resets and pass-through
 bus. The hand-off views are the GDS, the LEF abstract, the Liberty timing
 model, the netlist, the SPEF and the SDC of each mode (func, shift and
-capture). They are built from the block's own checkout.
+capture). They are built from the block's own checkout by ``make views``,
+from the database after the ECO stage. Each Liberty model (slow and fast) is
+written in a session with its corner alone. The models are written with the
+func constraints, whose driving cell on the clock ports counts into every
+arc, so the chip's hold figures against the models are somewhat optimistic.
+Flat timing with the netlist and the SPEF has no such term.
 
 Clocks
 ======

@@ -45,6 +45,10 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
+# The timing is updated in full before any arrival is read. With a SPEF
+# loaded, reading an arrival first crashed OpenSTA in shift mode.
+report_worst_slack -max
+
 # -----------------------------------------------------------------------------
 # Domain of every clock sink
 # -----------------------------------------------------------------------------
