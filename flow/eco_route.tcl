@@ -3,18 +3,7 @@
 # =============================================================================
 source [file join [file dirname [info script]] eco_load.tcl]
 
-# Cells of the shift-mode step, whose nets are not yet routed
 set block [ord::get_db_block]
-set changed_names {}
-set listing [open $::env(RESULTS_DIR)/eco_shift_changed.txt r]
-foreach name [split [read $listing] "\n"] {
-  if {$name ne ""} {
-    lappend changed_names $name
-  }
-}
-close $listing
-
-global_route -start_incremental
 
 # -----------------------------------------------------------------------------
 # Output port buffers
@@ -70,39 +59,36 @@ dict for {net pins} $slow_pins {
 # -----------------------------------------------------------------------------
 # Slew, setup and hold in the functional mode
 # -----------------------------------------------------------------------------
-repair_design -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 set changed [eco_changed_insts]
 eco_legalise $changed
-foreach name $changed_names {
-  lappend changed [$block findInst $name]
-}
 
 # -----------------------------------------------------------------------------
-# Routing of the changed nets
+# Routing
 # -----------------------------------------------------------------------------
-# Every net on a new, resized or moved cell loses its wires and is routed
-# again. Supply nets keep theirs.
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
+# Global routing of the edited block gives new guides to every net, and the
+# detailed router then reports every old wire outside them (1.28 million
+# markers in a first attempt that kept the wires). Every signal wire is
+# therefore removed, and the block is routed again as in the flow.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
   }
-}
-dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-utl::info FLW 952 "[llength $changed] cells changed, [dict size $nets] nets routed again"
+utl::info FLW 952 "[llength $changed] cells changed by the functional repair, $rerouted nets routed again"
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 
 # -----------------------------------------------------------------------------
 # Fill and supplies

@@ -14,11 +14,6 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set changed [eco_changed_insts]
 eco_legalise $changed
 
-set listing [open $::env(RESULTS_DIR)/eco_shift_changed.txt w]
-foreach inst $changed {
-  puts $listing [$inst getName]
-}
-close $listing
 utl::info FLW 951 "[llength $changed] cells added or resized for shift-mode hold"
 
 report_worst_slack -min
