@@ -139,8 +139,10 @@ views: eco
 FINAL_ODB      = $(RESULTS)/6_final.odb
 SIGNOFF_CORES ?= 8
 
+# The project's checks run whatever the verdict, and the target then fails
+# with the sign-off command's status.
 signoff: views
-	signoff run signoff/astilbe_tical.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/astilbe_tical.toml -j $(SIGNOFF_CORES); echo $$? > build/signoff_status
 	bash scripts/clock_report.sh $(FINAL_ODB) build/clock_report \
 	  build/signoff/astilbe_tical/parasitics/SS.spef \
 	  build/signoff/astilbe_tical/parasitics/FF.spef
@@ -149,3 +151,4 @@ signoff: views
 	bash scripts/scan_shift_sim.sh $(FINAL_ODB)
 	bash scripts/occ_sim.sh
 	bash scripts/reset_x_sim.sh
+	exit $$(cat build/signoff_status)

@@ -2,7 +2,7 @@
 # layout_image.py   Layout picture of a placed or routed DEF
 # =============================================================================
 # Usage: klayout -zz -r scripts/layout_image.py -rd def=DEF -rd out=PNG
-#        [-rd width=PIXELS]
+#        [-rd width=PIXELS] [-rd routed=1]
 import glob
 import os
 import sys
@@ -13,6 +13,7 @@ import klayout.lay as lay
 def_path = globals().get("def")
 out_path = globals().get("out")
 width = int(globals().get("width", "1000"))
+routed = globals().get("routed", "0") == "1"
 if not def_path or not out_path or not os.path.exists(def_path):
     sys.stderr.write("layout_image: need -rd def=EXISTING_DEF -rd out=PNG\n")
     sys.exit(1)
@@ -28,6 +29,8 @@ options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.read_lef_with_def = False
+if globals().get("routed", "0") == "1":
+    options.lefdef_config.produce_special_routing = False
 
 layout = db.Layout()
 layout.read(def_path, options)
@@ -42,6 +45,18 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 index = view.load_layout(def_path, options, True)
 view.max_hier()
+
+# A routed block shows its signal wires on M4 to M7 and the macro
+# obstructions. The supply grid is not read, and the outline, the implant
+# layers and the lower metals would cover the rest.
+if routed:
+    shown = {"M4", "M5", "M6", "M7", "M4.OBS"}
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current()
+        properties.visible = properties.source.split(" ")[0] in shown
+        view.set_layer_properties(layer, properties)
+        layer.next()
 view.zoom_fit()
 box = layout.top_cell().dbbox()
 height = int(width * box.height() / box.width())
