@@ -471,6 +471,26 @@ foreach iterm [sinks $test_mode] {
   dict set mode_pins $iterm 1
 }
 
+# Output port behind a net, through the port buffers of the flow and the ECO
+proc port_behind {net} {
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      return ""
+    }
+    set net [[$buffer findITerm Y] getNet]
+  }
+  return ""
+}
+
 for {set index 0} {$index < 8} {incr index} {
   set expected [lindex $chain_domains $index]
   set problems {}
@@ -490,10 +510,8 @@ for {set index 0} {$index < 8} {incr index} {
       if {$pin eq "SI"} {
         lappend next $inst
       } elseif {[regexp {^AND2} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
-          if {[string match "scan_out*" [$bterm getName]]} {
-            lappend gate $inst
-          }
+        if {[string match "scan_out*" [port_behind [[$inst findITerm Y] getNet]]]} {
+          lappend gate $inst
         }
       }
     }
@@ -528,13 +546,7 @@ for {set index 0} {$index < 8} {incr index} {
       break
     }
     set gate [lindex $gate 0]
-    set out_net [[$gate findITerm Y] getNet]
-    set port ""
-    if {$out_net ne "NULL"} {
-      foreach bterm [$out_net getBTerms] {
-        set port [$bterm getName]
-      }
-    }
+    set port [port_behind [[$gate findITerm Y] getNet]]
     if {$port ne "scan_out\[$index\]"} {
       lappend problems "chain ends on port '$port'"
     }
