@@ -130,7 +130,9 @@ s_axi_rvalid with s_axi_rready). Transactions therefore complete in the order
 in which they were accepted, and a read that follows a write to the same
 address returns the written value.
 
-A register is written byte by byte as s_axi_wstrb says. Bits that a register
+Every register is a 32-bit word, and address bits 1 and 0 are not decoded,
+so an address is taken as the word that contains it. A register is written
+byte by byte as s_axi_wstrb says. Bits that a register
 does not define read 0 and ignore writes. A write to a read-only register is
 ignored and answered OKAY. An address that is not in the map is answered OKAY,
 and a read of it returns 0.

@@ -116,6 +116,19 @@ stage  = "layout"
 reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
 
 # -----------------------------------------------------------------------------
+# Ports that the protocol leaves idle
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word at a word-aligned address, so the byte offset bits are not decoded"
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 [power]
