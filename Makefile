@@ -81,8 +81,9 @@ ci: test-model check-occ check-reset
 # ECO on the routed block
 # -----------------------------------------------------------------------------
 # The ECO is a variant of its own. It repairs shift-mode hold, buffers the
-# output ports and repairs the functional mode on extracted parasitics, routes
-# the changed nets, and then runs the flow's final report and GDS on it.
+# output ports and repairs the functional mode on extracted parasitics,
+# routes the block again, swaps cells on the paths that the new routes fail
+# to SLVT, and then runs the flow's final report and GDS on it.
 BASE_RESULTS    = $(FLOW_WORK)/results/asap7/astilbe_tical/base
 RESULTS         = $(FLOW_WORK)/results/asap7/astilbe_tical/eco
 ECO_HOLD_MARGIN = 5
@@ -99,6 +100,8 @@ $(RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds
 	  ECO_INPUT=$(BASE_RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc
 	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	  ECO_INPUT=$(RESULTS)/eco_shift.odb ECO_SDC=$(CURDIR)/constraints/func.sdc
+	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap \
+	  ECO_INPUT=$(RESULTS)/eco_route.odb ECO_SDC=$(CURDIR)/constraints/func.sdc
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
 	$(ECO_RUN) do-6_report
 	$(ECO_RUN) do-gds

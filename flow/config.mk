@@ -40,9 +40,12 @@ export GDS_ALLOW_EMPTY         =  fake.*
 # Synthesis
 # -----------------------------------------------------------------------------
 # The stock adder map and area script leave the multipliers too slow for
-# 1 GHz at SS, so ABC maps plain gates for delay.
+# 1 GHz at SS, so ABC maps plain gates for delay. FSM recoding turned the
+# capture unit's 3-bit entry register into eight one-hot flops, and sign-off's
+# register-by-register comparison with the RTL then found 88 next states that
+# differ, so state registers keep their encoding.
 export ADDER_MAP_FILE          =
-export SYNTH_ARGS              =  -noabc
+export SYNTH_ARGS              =  -noabc -nofsm
 export ABC_AREA                =  0
 export ABC_CLOCK_PERIOD_IN_PS  =  1000
 export SYNTH_REPEATABLE_BUILD  =  1

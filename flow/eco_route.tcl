@@ -99,4 +99,4 @@ check_placement -verbose
 
 report_worst_slack -max
 report_worst_slack -min
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/eco_route.odb
