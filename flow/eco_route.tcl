@@ -33,8 +33,9 @@ foreach bterm [$block getBTerms] {
 # Sign-off holds clock pins to 60 ps of slew at the typical corner, which this
 # session does not load. The slew on a leaf net comes mostly from its wire,
 # so it differs little between corners. Registers that see more than 55 ps at
-# the slow corner get a buffer of their own at their centre, fed from their
-# leaf net.
+# the slow corner get a buffer of their own at their centre. It is fed from
+# the net above their leaf buffer, so that they keep their depth in the tree;
+# fed from the leaf net itself, it made route6's clk_smp skew 88 ps.
 set slow_pins {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max_rise] > 55.0} {
@@ -42,18 +43,25 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 dict for {net pins} $slow_pins {
+  set leaf_buffer [[[$block findNet $net] getFirstOutput] getInst]
+  set parent_net  [[$leaf_buffer findITerm A] getNet]
+
   set sum_x 0.0
   set sum_y 0.0
   foreach pin $pins {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
     set sum_x [expr {$sum_x + $x / 1000.0}]
     set sum_y [expr {$sum_y + $y / 1000.0}]
+    $iterm disconnect
+    $iterm connect $parent_net
   }
   set count [llength $pins]
-  insert_buffer -net $net -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_SL \
+  estimate_parasitics -placement
+  insert_buffer -net [$parent_net getName] -load_pins $pins -buffer_cell [[$leaf_buffer getMaster] getName] \
     -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
     -buffer_name eco_clock_leaf -net_name eco_clock_net
-  utl::info FLW 953 "$net: $count clock pins over 55 ps moved to a buffer of their own"
+  utl::info FLW 953 "$net: $count clock pins over 55 ps moved to a leaf of their own"
 }
 
 # -----------------------------------------------------------------------------
