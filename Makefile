@@ -102,6 +102,8 @@ $(RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds
 	  ECO_INPUT=$(RESULTS)/eco_shift.odb ECO_SDC=$(CURDIR)/constraints/func.sdc
 	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap \
 	  ECO_INPUT=$(RESULTS)/eco_route.odb ECO_SDC=$(CURDIR)/constraints/func.sdc
+	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply \
+	  ECO_INPUT=$(RESULTS)/eco_route.odb
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
 	$(ECO_RUN) do-6_report
 	$(ECO_RUN) do-gds

@@ -40,4 +40,15 @@ utl::info FLW 962 "$total cells swapped to SLVT"
 
 report_worst_slack -max
 report_worst_slack -min
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# The database is not written here, because extract_parasitics drops the
+# router's patches from it. The swaps are listed for eco_apply.tcl, which
+# makes them on the database as it was read.
+set listing [open $::env(RESULTS_DIR)/eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[lindex [dict get $::eco_before $name] 0] ne [[$inst getMaster] getName]} {
+    puts $listing [list $name [[$inst getMaster] getName]]
+  }
+}
+close $listing
