@@ -21,14 +21,22 @@ synth4     tree      placement        -249      n/a        n/a        n/a       
 place2     tree      placement        +4.0      0          -14.5      n/a       n/a    102,328 instances, 53.7%
 route      d99fcd1   global route     +0.9      0          -109.3     n/a       n/a    stopped, RTL superseded
 route2     3cc0c0b   detailed route   -74.6     -3,358     -130.5     0         0      102,604 placed instances
-route3     3cc0c0b   global route     -53.5     -1,027     -18.4      0         n/a    9,419 hold buffers added
+route3     3cc0c0b   sign-off         -67.1     -1,069     -19.2      0         0      108,073 placed cells
+route4     3cc0c0b   global route     +0.0      0          +20.0      0         n/a    stopped, clock hooks changed
+route5     3cc0c0b   global route     n/a       n/a        n/a        n/a       n/a    stopped at the tree report
+route6     3cc0c0b   sign-off timing  -4.2      -14.6      -14.3      0         0      107,869 cells
+route6eco  3cc0c0b   sign-off         +7.9      0          +3.2       0         0      108,538 placed cells
 =========  ========  ===============  ========  =========  =========  ========  =====  ===========================
 
 Runs marked tree ran on the working tree while the units were being
 integrated, between the commits that added the estimator and the bench. The
 route2 figures after global routing come from parasitics estimated on
-the global routes (``runs/route2.rst``). Detailed routing of route2 is in
-progress at the time of this record.
+the global routes (``runs/route2.rst``). From route3 on, a run that reached
+sign-off gives sign-off's figures. Hold WNS is then the worst of every mode
+and corner (shift at FF in route3 and route6), and TNS is the setup total.
+route4 to route6 start from the route3 placement and differ from it in
+their clock hooks, the repair after global routing and the ECO. The flow
+settings of each run are those of the commit named in its record.
 
 Records
 =======
@@ -38,3 +46,5 @@ Records
 .. include:: route2.rst
 
 .. include:: route3.rst
+
+.. include:: route6.rst
