@@ -3,7 +3,8 @@
 # =============================================================================
 
 FLOW_HOME      ?= /opt/orfs/flow
-NUM_CORES       = 4
+# Runs repeat exactly only at one thread count, so the flow pins it.
+NUM_CORES       = 8
 FLOW_WORK      ?= $(CURDIR)/build/flow
 
 # The platform assigns DONT_USE_CELLS after the design settings, so the scan
@@ -91,9 +92,12 @@ ECO_RUN         = $(ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 .PHONY: eco
 
+ECO_SCRIPTS     = $(addprefix flow/,eco_load.tcl eco_shift.tcl eco_route.tcl eco_swap.tcl eco_apply.tcl) \
+                  constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+
 eco: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_SCRIPTS)
 	mkdir -p $(FLOW_WORK)/objects/asap7/astilbe_tical/eco
 	cp -r $(FLOW_WORK)/objects/asap7/astilbe_tical/base/. $(FLOW_WORK)/objects/asap7/astilbe_tical/eco/
 	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=eco_shift \

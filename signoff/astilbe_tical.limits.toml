@@ -3,7 +3,7 @@
 # =============================================================================
 kind  = "block"
 kit   = "asap7"
-cells = 100000                  # ceiling: twice the planned 50,000 instances
+cells = 100000                  # planned size, corrected at the first synthesis
 
 [limits]
 ir_drop_pct = 3.0               # static drop per rail
@@ -111,3 +111,10 @@ max    = 40
 figure = "bench_estimator_macs"
 min    = 2
 max    = 6
+
+# -----------------------------------------------------------------------------
+# Outline at RTL freeze: 1.4:1 rectangle at 52% starting utilisation
+# -----------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+max    = 36934.0
