@@ -81,33 +81,35 @@ ci: test-model check-occ check-reset
 # -----------------------------------------------------------------------------
 # ECO on the routed block
 # -----------------------------------------------------------------------------
-# The ECO is a variant of its own. It repairs shift-mode hold, buffers the
-# output ports and repairs the functional mode on extracted parasitics,
-# routes the block again, swaps cells on the paths that the new routes fail
-# to SLVT, and then runs the flow's final report and GDS on it.
+# The ECO is a variant of its own. It repairs shift-mode hold, then buffers
+# the output ports and repairs the functional mode, each step on parasitics
+# extracted from the routed block before it. Each step keeps every wire that
+# it did not change and routes only the changed nets again. The flow's final
+# report and GDS then run on the result.
 BASE_RESULTS    = $(FLOW_WORK)/results/asap7/astilbe_tical/base
 RESULTS         = $(FLOW_WORK)/results/asap7/astilbe_tical/eco
 ECO_HOLD_MARGIN = 5
 ECO_RUN         = $(ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+ECO_SCRIPTS     = $(addprefix flow/,eco_extract.tcl eco_load.tcl eco_shift.tcl eco_route.tcl) \
+                  constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 .PHONY: eco
-
-ECO_SCRIPTS     = $(addprefix flow/,eco_load.tcl eco_shift.tcl eco_route.tcl eco_swap.tcl eco_apply.tcl) \
-                  constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 eco: $(RESULTS)/6_final.gds
 
 $(RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_SCRIPTS)
 	mkdir -p $(FLOW_WORK)/objects/asap7/astilbe_tical/eco
 	cp -r $(FLOW_WORK)/objects/asap7/astilbe_tical/base/. $(FLOW_WORK)/objects/asap7/astilbe_tical/eco/
+	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_base \
+	  ECO_INPUT=$(BASE_RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/eco_base.spef
 	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=eco_shift \
-	  ECO_INPUT=$(BASE_RESULTS)/6_final.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc
+	  ECO_INPUT=$(BASE_RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/eco_base.spef \
+	  ECO_SDC=$(CURDIR)/constraints/shift.sdc
+	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_shift \
+	  ECO_INPUT=$(RESULTS)/eco_shift.odb ECO_SPEF=$(RESULTS)/eco_shift.spef
 	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_INPUT=$(RESULTS)/eco_shift.odb ECO_SDC=$(CURDIR)/constraints/func.sdc
-	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap \
-	  ECO_INPUT=$(RESULTS)/eco_route.odb ECO_SDC=$(CURDIR)/constraints/func.sdc
-	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply \
-	  ECO_INPUT=$(RESULTS)/eco_route.odb
+	  ECO_INPUT=$(RESULTS)/eco_shift.odb ECO_SPEF=$(RESULTS)/eco_shift.spef \
+	  ECO_SDC=$(CURDIR)/constraints/func.sdc
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
 	$(ECO_RUN) do-6_report
 	$(ECO_RUN) do-gds

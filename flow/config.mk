@@ -90,7 +90,7 @@ export ENABLE_DPO              =  0
 # -----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER       =  M2
 export MAX_ROUTING_LAYER       =  M7
-export MIN_CLK_ROUTING_LAYER   =  M4
+export MIN_CLK_ROUTING_LAYER   =  M6
 
 # -----------------------------------------------------------------------------
 # Clock tree and timing repair

@@ -3,11 +3,15 @@
 # =============================================================================
 
 # -----------------------------------------------------------------------------
-# Clock wire model
+# Clock layers and wire model
 # -----------------------------------------------------------------------------
-# The platform models clock wires at 51 ohm/um, far above the M5 that the
-# trunks use, so the tree would be built with too many buffers.
-set_wire_rc -clock -layer M5
+# Clock nets route on M6 and M7, whose resistance is 40% below that of M4
+# and M5. On route6 the latest clk_smp sinks lost 69 ps in the wires of two
+# long nets on the lower layers, against 4 ps for the earliest. The tree is
+# built with the same layer's wire model, because the platform models clock
+# wires at 51 ohm/um and would add buffers.
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
 
 # -----------------------------------------------------------------------------
 # Clock selectors at their domain centres

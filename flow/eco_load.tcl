@@ -11,18 +11,11 @@ read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# -----------------------------------------------------------------------------
-# Extracted parasitics at both corners
-# -----------------------------------------------------------------------------
 # The kit has one set of extraction rules, so one SPEF serves both corners.
 # It is read for each corner, because a single read leaves the fast corner
 # on estimates.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_input.spef
-
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_input.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 # -----------------------------------------------------------------------------
@@ -30,17 +23,34 @@ foreach corner {slow fast} {
 # -----------------------------------------------------------------------------
 set ::eco_before {}
 foreach inst [[ord::get_db_block] getInsts] {
-  dict set ::eco_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set ::eco_before [$inst getName] \
+    [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
 }
 
-# Instances that are new or resized since eco_before, from this session
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+set ::eco_nets_before {}
+foreach net [[ord::get_db_block] getNets] {
+  dict set ::eco_nets_before [$net getName] [eco_net_pins $net]
+}
+
+# Instances that are new, resized or moved since eco_before
 proc eco_changed_insts {} {
   set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $::eco_before $name]} {
       lappend changed $inst
-    } elseif {[lindex [dict get $::eco_before $name] 0] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    lassign [dict get $::eco_before $name] master status location
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
       lappend changed $inst
     }
   }
@@ -66,5 +76,47 @@ proc eco_legalise {changed} {
       $inst setPlacementStatus [lindex [dict get $::eco_before $name] 1]
     }
   }
+  check_placement -verbose
+}
+
+# Every other wire stays as routed. Nets whose pins changed, and the nets of
+# moved or resized cells, lose their wires; global routing guides them again
+# from the incremental state that the caller opened, and the detailed router
+# routes them among the old wires.
+proc eco_route_changed {changed} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $::eco_nets_before $name] || [dict get $::eco_nets_before $name] ne [eco_net_pins $net]} {
+      dict set nets $name $net
+    }
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      dict set nets [$net getName] $net
+    }
+  }
+  set destroyed 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 950 "[llength $changed] cells changed, [dict size $nets] nets routed again ($destroyed had wires)"
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -drc_report_iter_step 5 -verbose 1
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
   check_placement -verbose
 }

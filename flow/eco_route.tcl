@@ -1,9 +1,12 @@
 # =============================================================================
-# eco_route.tcl   Functional repair and routing of the ECO
+# eco_route.tcl   Functional repair of the routed block
 # =============================================================================
 source [file join [file dirname [info script]] eco_load.tcl]
 
 set block [ord::get_db_block]
+
+remove_fillers
+global_route -start_incremental
 
 # -----------------------------------------------------------------------------
 # Output port buffers
@@ -57,7 +60,6 @@ dict for {net pins} $slow_pins {
     $iterm connect $parent_net
   }
   set count [llength $pins]
-  estimate_parasitics -placement
   insert_buffer -net [$parent_net getName] -load_pins $pins -buffer_cell [[$leaf_buffer getMaster] getName] \
     -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
     -buffer_name eco_clock_leaf -net_name eco_clock_net
@@ -73,38 +75,11 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 set changed [eco_changed_insts]
 eco_legalise $changed
+set changed [eco_changed_insts]
 
-# -----------------------------------------------------------------------------
-# Routing
-# -----------------------------------------------------------------------------
-# Global routing of the edited block gives new guides to every net, and the
-# detailed router then reports every old wire outside them (1.28 million
-# markers in a first attempt that kept the wires). Every signal wire is
-# therefore removed, and the block is routed again as in the flow.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-utl::info FLW 952 "[llength $changed] cells changed by the functional repair, $rerouted nets routed again"
-
-global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
-  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-
-# -----------------------------------------------------------------------------
-# Fill and supplies
-# -----------------------------------------------------------------------------
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+eco_route_changed $changed
 
 report_worst_slack -max
 report_worst_slack -min
-write_db $::env(RESULTS_DIR)/eco_route.odb
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -8,13 +8,16 @@
 source [file join [file dirname [info script]] eco_load.tcl]
 
 remove_fillers
+global_route -start_incremental
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 set changed [eco_changed_insts]
 eco_legalise $changed
+set changed [eco_changed_insts]
+utl::info FLW 951 "[llength $changed] cells added, resized or moved for shift-mode hold"
 
-utl::info FLW 951 "[llength $changed] cells added or resized for shift-mode hold"
+eco_route_changed $changed
 
 report_worst_slack -min
 write_db $::env(RESULTS_DIR)/eco_shift.odb

@@ -35,10 +35,10 @@ read_db $odb
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
-  # Clock wires are estimated on M5, as the flow builds the trees. The
-  # platform's clock wire model is nearly three times as resistive.
+  # Clock wires are estimated on M6, where the flow routes them. The
+  # platform's clock wire model is four times as resistive.
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer M6
   estimate_parasitics -placement
 }
 
