@@ -163,3 +163,19 @@ signoff: views
 	bash scripts/occ_sim.sh
 	bash scripts/reset_x_sim.sh
 	exit $$(cat build/signoff_status)
+
+# -----------------------------------------------------------------------------
+# Layout picture by unit
+# -----------------------------------------------------------------------------
+ODB            ?= $(FINAL_ODB)
+PICTURE         = build/picture
+PICTURE_SOURCE ?= $(patsubst $(FLOW_WORK)/%,%,$(ODB))
+PYTHON_EXE     ?= python3
+
+.PHONY: picture
+
+picture:
+	mkdir -p $(PICTURE)
+	ODB=$(ODB) OUT=$(PICTURE)/units.txt openroad -exit -no_init -threads 2 scripts/unit_map.tcl
+	$(PYTHON_EXE) scripts/unit_map.py $(PICTURE)/units.txt $(PICTURE)/astilbe_tical_units.png \
+	  --source "$(PICTURE_SOURCE)"
