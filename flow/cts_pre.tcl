@@ -10,8 +10,8 @@
 # long nets on the lower layers, against 4 ps for the earliest. The tree is
 # built with the same layer's wire model, because the platform models clock
 # wires at 51 ohm/um and would add buffers.
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
+set_routing_layers -clock M6-M7
+set_wire_rc -clock -layer M6
 
 # -----------------------------------------------------------------------------
 # Clock selectors at their domain centres
