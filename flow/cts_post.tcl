@@ -103,7 +103,9 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # Buffers go in front of the loads until the gap that the measure returns, in
 # ps at the slow corner, is within half a buffer. The first buffer gives the
-# step, and the rest follow in batches. With no load pins listed, each buffer
+# step, and the rest follow in batches of at most four. The first buffer also
+# unloads the driver, so its step is the smallest, and an open batch overshot
+# the OCC flops of clk_est by 129 ps. With no load pins listed, each buffer
 # takes every load of the pin's net.
 proc cts_delay_until {name pin load_pins measure} {
   set block [ord::get_db_block]
@@ -115,7 +117,7 @@ proc cts_delay_until {name pin load_pins measure} {
   set count 0
 
   while {$count < 40 && $gap > $step / 2} {
-    set batch [expr {$step > 0 ? max(1, int(floor($gap / $step + 0.5))) : 1}]
+    set batch [expr {$step > 0 ? max(1, min(4, int(floor($gap / $step)))) : 1}]
     for {set index 0} {$index < $batch} {incr index} {
       set net [[$pin getNet] getName]
       if {[llength $load_pins] == 0} {

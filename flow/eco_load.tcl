@@ -79,6 +79,33 @@ proc eco_legalise {changed} {
   check_placement -verbose
 }
 
+# Cells in the same row within a micron of a changed cell
+proc eco_neighbours {changed} {
+  set reach 1000
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set found {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x_min x_max other
+      if {$x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach} {
+        dict set found [$other getName] $other
+      }
+    }
+  }
+  return [dict values $found]
+}
+
 # Every other wire stays as routed. Nets whose pins changed, and the nets of
 # moved or resized cells, lose their wires; global routing guides them again
 # from the incremental state that the caller opened, and the detailed router
@@ -94,7 +121,7 @@ proc eco_route_changed {changed} {
       dict set nets $name $net
     }
   }
-  foreach inst $changed {
+  foreach inst [concat $changed [eco_neighbours $changed]] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -113,8 +140,36 @@ proc eco_route_changed {changed} {
   utl::info FLW 950 "[llength $changed] cells changed, [dict size $nets] nets routed again ($destroyed had wires)"
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -drc_report_iter_step 5 -verbose 1
+
+  # A pin whose neighbour changed can lose its access points while its net
+  # keeps the old wire (DRT-1231). Such nets lose their wires too, and the
+  # detailed router runs again.
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+        -drc_report_iter_step 5 -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$attempt == 4 || $pins eq ""} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set pin  [string map {\\ {}} $pin]
+      set slash [string last / $pin]
+      set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set net   [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::info FLW 954 "attempt $attempt: [$net getName] routed again for $pin"
+    }
+  }
 
   filler_placement $::env(FILL_CELLS)
   global_connect
