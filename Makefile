@@ -162,6 +162,9 @@ signoff: views
 	bash scripts/scan_shift_sim.sh $(FINAL_ODB)
 	bash scripts/occ_sim.sh
 	bash scripts/reset_x_sim.sh
+	bash scripts/occ_netlist_sim.sh $(FINAL_ODB) \
+	  build/signoff/astilbe_tical/parasitics/SS.spef \
+	  build/signoff/astilbe_tical/parasitics/FF.spef
 	exit $$(cat build/signoff_status)
 
 # -----------------------------------------------------------------------------

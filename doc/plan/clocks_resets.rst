@@ -129,6 +129,98 @@ The kit's cell models use a 10 ps time precision, so widths are resolved to
 simulation uses the worst unconditional arc of each cell and checks no setup or
 hold time.
 
+The controllers as routed are simulated by scripts/occ_netlist_sim.sh, which
+takes a routed database and its SS and FF parasitics (without them it extracts
+the database itself). It cuts from the database every cell in the fan-in of the
+two controller outputs back to the clk_smp, clk_est, scan_clk, scan_en and
+test_mode ports. The cut holds the controllers, the port buffers and trunks,
+the delay buffers of the control flops and the scan_en and test_mode buffer
+trees, 117 cells on the route6 database. OpenSTA writes the delays of the whole
+block as SDF at SS and FF, with the libraries of the flow's two corners, the
+capture constraints and the parasitics, so each cut cell keeps the delay of its
+real load. Icarus simulates the cut with the kit's cell models, cell and wire
+delays annotated, at a resolution of 1 ps. SS uses the latest delay of each arc
+and FF the earliest.
+
+The testbench (tests/occ/occ_netlist_tb.sv) runs 40 trials from a fixed seed.
+Each trial runs in functional mode, enters test mode (scan_en, then
+test_mode), makes three capture rounds with three scan_clk pulses before and
+after each, and leaves test mode. clk_smp and clk_est run at 1.0 and 1.25 ns
+from random phases, and every tester event falls at a random time to 1 ps, so
+that each mode change meets the functional clocks at a random phase. scan_en
+and test_mode change 1 to 4 ns into the low phase of scan_clk, and scan_en stays
+low for 15 to 20 ns in capture. A pulse belongs to the mode in which it rises.
+A window into shift or capture opens 0.5 ns after its change at the ports, so
+that a pulse still in the trunk counts for the mode before.
+
+A runt is any high or low phase shorter than 40% of the functional period
+(400 ps at clk_smp, 500 ps at clk_est), which is the half period less 20% for
+duty distortion. The kit's min_pulse_width for the scan flop of the domains
+(SDFHx1, LVT) is 33 to 43 ps at SS for clock slews up to 40 ps, far below this
+limit. The checks at each controller output are given below.
+
+==================================  ==============================================
+Check                               Pass condition
+==================================  ==============================================
+pulses per capture window           exactly two
+capture pulse spacing               95% to 105% of the functional period
+capture high phase                  40% to 60% of the functional period
+pulses per shift window             exactly the scan_clk pulses given
+shift high phase                    at least 45% of the scan_clk period
+functional pulse spacing            95% to 105% of the functional period
+first pulse after test exit         within one period and 0.5 ns of the change
+any high or low phase               at least 40% of the functional period
+output value                        never unknown
+insertion in each mode              above 0 and below 0.5 ns
+SDF annotation                      no message from Icarus
+==================================  ==============================================
+
+On route6 after its ECO (variant eco2), the capture pulses and the insertion
+delays from the source port to each controller output were as below. That
+sign-off run kept no SS parasitics, so both corners read its FF parasitics. An
+extraction by the script gave the same delays, because ASAP7 has one
+extraction rule set.
+
+=======  ======  ==========  =======  ==========  ============  =====  ======  =======
+Output   Corner  Two pulses  Spacing  High phase  First pulse   func   shift   capture
+=======  ======  ==========  =======  ==========  ============  =====  ======  =======
+clk_smp  SS      120 of 120  1000 ps  508 ps      3.96 to 4.96  85 ps  127 ps  128 ps
+clk_smp  FF      120 of 120  1000 ps  504 ps      3.52 to 4.49  49 ps  84 ps   73 ps
+clk_est  SS      120 of 120  1250 ps  635 ps      3.76 to 4.73  87 ps  127 ps  124 ps
+clk_est  FF      120 of 120  1250 ps  631 ps      3.39 to 4.39  55 ps  84 ps   75 ps
+=======  ======  ==========  =======  ==========  ============  =====  ======  =======
+
+The first pulse is given in functional periods after scan_en falls at its port.
+About one period of it is the scan_en buffer tree, which reaches the shift
+multiplexers 0.97 to 1.15 ns after the port at SS. The mode changes gave the
+runts below, each as the changes with a runt out of all changes of that kind,
+with the shortest high or low phase that overlaps the two periods after such a
+change.
+
+=======  ======  ===============  ================  ================  ===============
+Output   Corner  func to shift    shift to capture  capture to shift  shift to func
+=======  ======  ===============  ================  ================  ===============
+clk_smp  SS      14 of 40, 40 ps  0 of 120          0 of 120          15 of 40, 29 ps
+clk_smp  FF      13 of 40, 46 ps  0 of 120          0 of 120          15 of 40, 36 ps
+clk_est  SS      13 of 40, 45 ps  0 of 120          0 of 120          17 of 40, 86 ps
+clk_est  FF      12 of 40, 43 ps  0 of 120          0 of 120          18 of 40, 35 ps
+=======  ======  ===============  ================  ================  ===============
+
+The script therefore fails at both corners, and every runt is at a test_mode
+change. The mode multiplexer (u_mode_mux) takes its select from the port, so a
+change of test_mode while clk is high cuts the high phase short (func to shift)
+or starts a pulse inside it (shift to func), as section 12.2 allows. The
+shortest, 29 ps at clk_smp, is below the flops' min_pulse_width. Both changes of
+scan_en are free of runts at every phase, and every capture gives exactly two
+pulses one period apart. The shortest shift high phase at clk_est, 4978 ps,
+comes from the scan_en buffer tree, because with 1 ns from the rise of scan_en to
+the next scan_clk pulse scan_en arrives 24 ps after that pulse. With
+--stuck-count u_occ_smp, which holds bit 0 of the clk_smp controller's pulse
+counter at 1 in the simulation, clk_smp passes one pulse in each of its 120
+capture windows and the run fails. The script takes about 90 s for both
+corners with given parasitics, and 130 s with its own extraction. The figures
+for the signed-off run will follow that run.
+
 Resets
 ------
 
