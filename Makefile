@@ -120,29 +120,55 @@ $(BASE_RESULTS)/6_final.gds:
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-# Each Liberty view is written in a session with one corner loaded, because
-# with both loaded the fast view takes the slow clock-to-output delays.
-VIEWS          = build/views
+# The views are written from the ECO variant's final database (RESULTS) into
+# VIEWS. Each SDC and Liberty view is written in a session with one corner
+# loaded, because with both loaded the fast view takes the slow
+# clock-to-output delays. The kit has one set of extraction rules, and
+# sign-off's SS and FF parasitics equal the flow's final SPEF, so each corner
+# gets a copy of it.
+VIEWS          ?= build/views
+VIEWS_THREADS  ?= 2
+VIEWS_SIGNOFF  ?= build/signoff/astilbe_tical
+VIEWS_MODES     = func shift capture
+VIEWS_CORNERS   = SS FF
+VIEWS_SCRIPTS   = $(addprefix flow/,views_load.tcl views_layout.tcl views_sdc.tcl views_model.tcl views_manifest.sh) \
+                  $(wildcard constraints/*.sdc)
+VIEWS_RUN       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+                  WORK_HOME=$(abspath $(VIEWS))/work NUM_CORES=$(VIEWS_THREADS) \
+                  VIEWS_ODB=$(abspath $(RESULTS))/6_final.odb \
+                  VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_WORK=$(abspath $(VIEWS))/work
 
-.PHONY: views signoff check-scan
+.PHONY: views check-views signoff check-scan
 
 check-scan:
 	bash scripts/scan_shift_sim.sh $(PLACED_ODB)
 
-views: eco
-	mkdir -p $(VIEWS)
-	$(ECO_RUN) do-generate_abstract CORNERS=slow
-	cp $(RESULTS)/astilbe_tical_slow.lib $(VIEWS)/
-	$(ECO_RUN) do-generate_abstract CORNERS=fast
-	cp $(RESULTS)/astilbe_tical_fast.lib $(VIEWS)/
-	cp $(RESULTS)/astilbe_tical.lef $(VIEWS)/
+views: $(VIEWS)/MANIFEST
+
+$(VIEWS)/MANIFEST: $(RESULTS)/6_final.gds $(VIEWS_SCRIPTS)
+	rm -rf $(VIEWS)/work $(VIEWS)/MANIFEST $(VIEWS)/astilbe_tical*
+	mkdir -p $(VIEWS)/work
 	cp $(RESULTS)/6_final.gds $(VIEWS)/astilbe_tical.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/astilbe_tical.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/astilbe_tical.spef
-	for mode in func shift capture; do \
-	  cp constraints/$$mode.sdc $(VIEWS)/astilbe_tical_$$mode.sdc; \
+	for corner in $(VIEWS_CORNERS); do \
+	  cp $(RESULTS)/6_final.spef $(VIEWS)/astilbe_tical_$$corner.spef || exit 1; \
 	done
-	cp constraints/common.sdc $(VIEWS)/
+	$(VIEWS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout
+	for corner in $(VIEWS_CORNERS); do \
+	  for mode in $(VIEWS_MODES); do \
+	    for step in sdc model; do \
+	      $(VIEWS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/views_$$step.tcl \
+	        RUN_LOG_NAME_STEM=views_$${step}_$${mode}_$$corner \
+	        VIEWS_MODE=$$mode VIEWS_CORNER=$$corner || exit 1; \
+	    done; \
+	  done; \
+	done
+	bash flow/views_manifest.sh $(VIEWS) $(RESULTS) > $(VIEWS)/work/MANIFEST
+	mv $(VIEWS)/work/MANIFEST $(VIEWS)/MANIFEST
+
+# Needs sign-off's report of the same database
+check-views:
+	bash scripts/check_views.sh $(VIEWS) $(VIEWS_SIGNOFF)
 
 # -----------------------------------------------------------------------------
 # Sign-off of the whole design, with the project's own checks

@@ -9,22 +9,17 @@ Block
 =====
 
 Astilbe-TICAL is delivered as one hardened block, ``astilbe_tical``, flat in
-ASAP7 and built for 1.0 GHz in the SS corner (0.63 V, 100 C). Its core is a
-rectangle with an aspect ratio of 1.4, long side east-west, derived in the
-Astilbe-TICAL Specification, section 16. It holds about 50,000 placed
-instances and 10 SRAM macros. Signals use M1 to M7, and M8 and M9 carry
-power.
+ASAP7 and built for 1.0 GHz in the SS corner (0.63 V, 100 C). Its die is
+226.476 x 163.080 µm with the long side east-west, around a core of 222.156 x
+158.760 µm that is derived in the Astilbe-TICAL Specification, section 16.
+After the ECO of run route6 it holds 108,538 placed cells and 10 SRAM macros.
+Signals use M1 to M7, and M8 and M9 carry power.
 
 The chip contains two instances, one for each polarization. Each instance has
 its own converter pair, frame strobe, AXI4-Lite port, resets and pass-through
-bus. The hand-off views are the GDS, the LEF abstract, the Liberty timing
-model, the netlist, the SPEF and the SDC of each mode (func, shift and
-capture). They are built from the block's own checkout by ``make views``,
-from the database after the ECO stage. Each Liberty model (slow and fast) is
-written in a session with its corner alone. The models are written with the
-func constraints, whose driving cell on the clock ports counts into every
-arc, so the chip's hold figures against the models are somewhat optimistic.
-Flat timing with the netlist and the SPEF has no such term.
+bus, and both instances use the same views. The figures in these notes come
+from run route6 after its ECO, and each table names its source. The block is
+not yet signed off, so the figures will change with the next run.
 
 Clocks
 ======
@@ -48,10 +43,41 @@ of those paths, so the chip must route the two clocks from a common point and
 include that skew in its own timing. Every other pair of clocks is
 asynchronous, and every crossing between them is synchronised inside the block.
 
-The block's insertion delay is at most 350 ps in every domain and mode,
-including its clock controller or test multiplexer. The port budgets in section 5 are measured from the mean clock
-arrival at the block's port registers, so the chip must take that delay into
-account when it times its side of each port.
+Each domain's tree starts at its clock controller (clk_smp, clk_est) or test
+multiplexer (clk_cfg, clk_fec), which selects the source pin of the mode. In
+shift every domain runs from scan_clk, and in capture the clk_cfg and clk_fec
+domains do. The insertion delays below run from the source pin to every
+register and SRAM clock pin of the domain. They are late arrivals with the 5%
+derate, from an ideal edge at a BUFx4_ASAP7_75t_R that drives the pin, and the
+chip balances its own tree against them. The figures are those of the
+project's clock report on sign-off's parasitics of run route6 after its ECO.
+
+========  =======  ========  ==============  ==============
+Domain    Mode     Pin       SS (ps)         FF (ps)
+========  =======  ========  ==============  ==============
+clk_smp   func     clk_smp   221.1 to 309.0  140.1 to 218.4
+clk_smp   shift    scan_clk  262.1 to 350.1  164.0 to 252.3
+clk_smp   capture  clk_smp   265.4 to 353.4  164.0 to 244.5
+clk_est   func     clk_est   229.7 to 296.8  151.1 to 196.5
+clk_est   shift    scan_clk  272.8 to 326.9  180.9 to 226.4
+clk_est   capture  clk_est   270.1 to 324.2  173.6 to 219.1
+clk_cfg   func     clk_cfg   233.1 to 295.6  149.8 to 203.7
+clk_cfg   shift    scan_clk  213.0 to 275.5  143.0 to 196.9
+clk_cfg   capture  scan_clk  213.0 to 275.5  143.0 to 196.9
+clk_fec   func     clk_fec   186.3 to 199.6  126.1 to 138.4
+clk_fec   shift    scan_clk  207.6 to 220.9  144.8 to 157.1
+clk_fec   capture  scan_clk  207.6 to 220.9  144.8 to 157.1
+========  =======  ========  ==============  ==============
+
+The specification limits the insertion delay to 350 ps and the spread to 80
+ps in every domain and mode. In this run clk_smp exceeds 350 ps in shift and
+capture at SS, and its spread reaches 88.3 ps. Both are open items. The
+Liberty models of section 8 carry each clock pin's earliest and latest
+insertion delay as clock tree arcs, without the driver and the derate.
+
+The port budgets in section 5 are measured from the mean clock arrival at the
+block's port registers, so the chip must take that delay into account when it
+times its side of each port.
 
 Resets
 ======
@@ -96,35 +122,45 @@ section 12.2).
 Port Timing
 ===========
 
-The port budgets are given below. An input delay is the latest arrival of the
-data at the pin, and an output delay is the time that the chip needs after
-the pin, both measured from the mean clock arrival at the block's port
-registers.
+The port budgets are given below for each mode. An input delay is the latest
+arrival of the data at the pin, and an output delay is the time that the chip
+needs after the pin, both measured from the mean clock arrival at the block's
+registers of that clock. Every earliest arrival and every hold requirement is
+0 ps from the same point.
 
-===============================  ======================================  ===================  =============  ==============
-Ports                            Clock                                   Input delay          Output delay   Modes
-===============================  ======================================  ===================  =============  ==============
-smp_in_data, smp_in_valid        clk_smp                                 450 ps                              func, capture
-frame_strobe                     clk_smp                                 450 ps                              func, capture
-smp_out_data, smp_out_valid      clk_smp                                                      400 ps         func, capture
-s_axi_*                          clk_cfg                                 1.0 ns               1.0 ns         func
-fec_in_data                      clk_fec                                 600 ps                              func
-fec_out_data                     clk_fec                                                      600 ps         func
-scan_in, scan_out                chain's domain clock, scan_clk in test  40% of period        40% of period  all
-scan_en, test_mode               scan_clk                                4.0 ns                              shift, capture
-rst_smp_n, rst_cfg_n, rst_est_n  none                                    1.0 ns from the pin                 all
-===============================  ======================================  ===================  =============  ==============
+===============================  ===================  ===================  ===================
+Ports                            func                 shift                capture
+===============================  ===================  ===================  ===================
+smp_in_data, smp_in_valid        clk_smp, in 450 ps   scan_clk, in 4 ns    clk_smp, in 450 ps
+frame_strobe                     clk_smp, in 450 ps   scan_clk, in 4 ns    clk_smp, in 450 ps
+smp_out_data, smp_out_valid      clk_smp, out 400 ps  scan_clk, out 4 ns   clk_smp, out 400 ps
+s_axi_*                          clk_cfg, 1.0 ns      scan_clk, 4 ns       scan_clk, 4 ns
+fec_in_data                      clk_fec, in 600 ps   scan_clk, in 4 ns    scan_clk, in 4 ns
+fec_out_data                     clk_fec, out 600 ps  scan_clk, out 4 ns   scan_clk, out 4 ns
+scan_in, scan_out [3:0]          clk_smp, 400 ps      scan_clk, 4 ns       clk_smp, 400 ps
+scan_in, scan_out [5:4]          clk_est, 500 ps      scan_clk, 4 ns       clk_est, 500 ps
+scan_in, scan_out [6]            clk_cfg, 800 ps      scan_clk, 4 ns       scan_clk, 4 ns
+scan_in, scan_out [7]            clk_fec, 444.445 ps  scan_clk, 4 ns       scan_clk, 4 ns
+rst_smp_n, rst_cfg_n, rst_est_n  1.0 ns from the pin  1.0 ns from the pin  1.0 ns from the pin
+===============================  ===================  ===================  ===================
 
-The AXI4-Lite ports are timed against clk_cfg at the block boundary, not
-against clk_smp. In func, test_mode and scan_en are held low, and the scan
-ports of each chain are timed against the clock of the chain's domain. The
-resets carry only a maximum delay from the pin, because each domain retimes
-their release. Every input is modelled as driven by a BUFx4_ASAP7_75t_R, and
-every output as loaded with 10 fF. The pass-through holds its latency of two
-clk_fec cycles, with each stage next to its pins.
+The AXI4-Lite ports take 1.0 ns each way and are timed against clk_cfg at the
+block boundary, not against clk_smp. The scan ports of each chain take 40% of
+their clock's period, in func against the chain's own domain clock. The test
+budgets give every port 40% of the scan_clk period. test_mode and scan_en are
+held by case analysis in every mode (func 0 and 0, shift 1 and 1, capture 1
+and 0), so they carry no delay and must change only as section 4 allows. The
+resets carry only a maximum delay from the pin to the first flop of each
+synchroniser, without clock latency, because each domain retimes their
+release. The pass-through holds its latency of two clk_fec cycles, with each
+stage next to its pins.
 
-Pins
-====
+Every input is timed as driven by a BUFx4_ASAP7_75t_R, and every output as
+loaded with 10 fF. A weaker driver or a heavier load must be timed with the
+Liberty models, which take the real driver and load.
+
+Pins and Orientation
+====================
 
 The pins sit on the edges below. Positions are given as a fraction of the
 edge, from its south or west end.
@@ -145,33 +181,172 @@ south  fec_out_data                           264    17% to 83%, gap at the midd
 south  rst_smp_n, clk_smp                     2      50%                            M5
 =====  =====================================  =====  =============================  ======
 
-Each fec_in_data bit sits straight above the fec_out_data bit of the same
-index. Samples enter on the west edge and leave on the east edge, and the
-pass-through bus enters on the north edge and leaves on the south edge. The
-block must therefore be placed with the converters to its west, the
-demodulator to its east, and the neighbour's bus running north to south
-through it.
+Within each row the pins follow their index, from bit 0 at the south or west
+end, and alternate between the two layers. The AXI4-Lite pins run from the
+write address channel at the south end through the write data, write response
+and read address channels to the read data channel at the north end. Each
+fec_in_data bit sits straight above the fec_out_data bit of the same index.
+The abstract blocks M1 to M9 over the whole outline, so the chip routes no
+signal across the block and reaches each pin from outside its edge.
+
+Samples enter on the west edge and leave on the east edge, and the
+pass-through bus enters on the north edge and leaves on the south edge. Both
+instances must therefore be placed in orientation R0 (N), with the converters
+to the west, the demodulator to the east and the neighbour's bus running north
+to south through the block. MY would swap the west and east pins, MX the north
+and south pins, and R180 both, and the two rotations by 90 degrees would turn
+the long side north-south against the layer directions of the pins.
+
+Every pin lies on a routing track of its layer, at the platform's track
+offsets from the block's origin. The track pitches are 0.048 µm on M4 and M5
+and 0.064 µm on M6 and M7, so each instance's origin must lie on a multiple
+of 0.192 µm in both x and y to keep the pins on the chip's tracks.
 
 Power
 =====
 
-The block's supply pins are on M9. Its static IR drop is at most 3% per rail
-(18.9 mV at 0.63 V), measured from those pins. The drop of the chip's grid up
-to the block's pins adds to it and must fit in the chip's share of its own
-limit. The power figures below are estimates. The macro figures are those of
-the specification, and the standard-cell figure is a planning estimate that is
-replaced by the figure from the workload run on the routed block.
+The block's supply pins are its M9 straps, which run north-south over the core
+from y = 2.151 µm to 160.929 µm. Below them the M8 straps run east-west. Both
+layers carry 1.6 µm straps in VDD and VSS pairs, 1.6 µm apart, with one pair
+every 21.6 µm, as the table below gives from the block's origin.
 
-=========================  ===========  ======================================
-Item                       Power        Basis
-=========================  ===========  ======================================
-128x64 register files (6)  15.0 mW      2.5 mW each
-256x32 symbol stores (2)   3.0 mW       1.5 mW each
-64x256 tables (2)          6.0 mW       3.0 mW each
-Standard cells             about 20 mW  0.4 µW per cell at 1 GHz, 52,000 cells
-One instance               about 44 mW  about 70 mA per rail
-Two instances              about 88 mW
-=========================  ===========  ======================================
+=====  ===========  ======================  ======================  =====
+Layer  Direction    VSS strap centres       VDD strap centres       Count
+=====  ===========  ======================  ======================  =====
+M9     north-south  x = 4.16 + 21.6 n µm    x = 7.36 + 21.6 n µm    11
+M8     east-west    y = 4.16 + 21.6 n µm    y = 7.36 + 21.6 n µm    8
+=====  ===========  ======================  ======================  =====
 
-The macros' Liberty is typical-only, so the macro timing and every figure that
-rests on it is an estimate.
+The count is the number of straps of each net, for n from 0. The chip
+connects to the block only on the M9 straps. Its own M9 straps can continue
+onto them at the same x positions, and its bumps can drop onto them from
+above. Its M8 straps must stop at the block's edge, because M8 is blocked over
+the outline.
+
+The specification limits the static IR drop to 3% per rail, and in the chip
+the drops of the chip's grid and of the block add up. Sign-off measures the
+block's share with every point of the M9 straps held at the supply, at the TT
+corner (0.70 V) and the power below. The block then takes 2.51% (17.6 mV) on
+VDD and 2.29% (16.1 mV) on VSS in run route6 after its ECO. The chip's grid,
+from its supply to every point of those straps, may therefore add at most
+0.49% (3.4 mV) on VDD and 0.71% (about 5 mV) on VSS.
+
+The power figures below are those of sign-off's workload run on the routed
+block, at TT. The specification's macro powers, taken from the block's limits,
+are added to each macro's own Liberty power. The macros' views are
+typical-only, so every macro figure is an estimate.
+
+==================================  ========  ========================================
+Item                                Power     Basis
+==================================  ========  ========================================
+128x64 register files (6)           15.0 mW   2.5 mW each, specification
+256x32 symbol stores (2)            3.0 mW    1.5 mW each, specification
+64x256 tables (2)                   6.0 mW    3.0 mW each, specification
+Macros in all                       61.9 mW   the above and the macro models, sign-off
+Standard cells                      35.2 mW   sign-off, 8.6 mW of it in the clock trees
+One instance                        97.1 mW   sign-off, about 139 mA per rail
+Two instances                       194.1 mW  about 277 mA per rail
+==================================  ========  ========================================
+
+Hand-off Views
+==============
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views`` from the final
+database of the ECO stage. It reads the ECO variant's results folder
+(``RESULTS``) and writes into ``VIEWS``, so another run can be given on the
+command line. The views are listed below. The SDC and Liberty views give
+times in ps and capacitances in fF, the kit's units.
+
+================================  =====================================================
+File                              Content
+================================  =====================================================
+astilbe_tical.gds                 layout of the block, as the flow streams it
+astilbe_tical.lef                 abstract with pins on their edges and layers
+astilbe_tical.v                   netlist without fillers, decaps and taps
+astilbe_tical_physical.v          netlist with fillers, decaps, taps and supply pins
+astilbe_tical_SS.spef             parasitics for the slow corner
+astilbe_tical_FF.spef             parasitics for the fast corner
+astilbe_tical_MODE_CORNER.sdc     constraints of func, shift and capture at SS and FF
+astilbe_tical_MODE_CORNER.lib     timing model of each mode at SS and FF
+MANIFEST                          table of the views, with run folder and commit
+================================  =====================================================
+
+The kit gives the SRAM macros no layout, so their cells in the GDS are empty
+and the chip must supply them. The kit also has one set of extraction rules,
+and sign-off extracts the same parasitics for SS and FF as the flow's final
+SPEF, so the two SPEF files are copies of it. The LEF blocks every layer that
+the block uses, M1 to M9, over the whole outline, and its VDD and VSS pins are
+the M9 straps of section 7.
+
+Constraints
+-----------
+
+Each SDC view is OpenSTA's written copy of the mode's own constraints, read as
+sign-off reads them, so it needs no other file. The port budgets count from the
+register nearest the mean clock arrival, which differs between corners, so
+each mode has an SDC for each corner with that register as its reference pin.
+The views keep the port environment of section 5 and the propagated clocks,
+derates, case analysis and exceptions of the mode.
+
+``make check-views`` reads each SDC view alone in OpenSTA with the netlist and
+SPEF views and compares its worst slack with sign-off's for the same database.
+It fails on a difference of more than 1 ps, on an SDC that reads another file,
+and on a view that is missing, warns or leaves a loaded net without
+parasitics. It needs sign-off's report of the same database, so it runs after
+sign-off and is not part of ``make views``. The results for run route6 after
+its ECO are given below, in ps, and no pair differed by more than 0.001 ps.
+
+=======  ======  ==========  ==============  =========  =============
+Mode     Corner  Setup view  Setup sign-off  Hold view  Hold sign-off
+=======  ======  ==========  ==============  =========  =============
+func     SS      7.943       7.943           26.509     26.509
+shift    SS      145.184     145.184         31.224     31.224
+capture  SS      18.286      18.286          31.597     31.597
+func     FF      354.931     354.931         4.685      4.685
+shift    FF      540.472     540.472         3.223      3.223
+capture  FF      385.213     385.213         5.153      5.153
+=======  ======  ==========  ==============  =========  =============
+
+Timing Models
+-------------
+
+Each Liberty view is OpenSTA's timing model of one mode at one corner, written
+with that corner alone loaded. It is made from the mode's SDC view without the
+driving cells and output loads, because the model would otherwise fold the
+clock pin's driving cell into every arc. In the func model at SS of run
+route6 after its ECO, that cell added 9 to 11 ps to the clk_smp insertion
+delay and 20 ps to the slowest clock-to-output arc of fec_out_data.
+
+Each model holds the following.
+
+* The earliest and latest insertion delay of each clock pin that reaches
+  registers in the mode, as clock tree arcs.
+* For each data input, a setup and a hold value against each clock pin whose
+  registers it reaches, the worst over those registers, with the clock's
+  insertion delay included.
+* For each output, the delay from each clock pin that launches it, as a table
+  over the output load, insertion delay included.
+* The capacitance of every pin, wires included.
+* For each reset, a setup value against each clock whose synchronisers it
+  reaches, and no hold value.
+
+Each model leaves out the following, which the chip must not expect from it.
+
+* Every path between registers inside the block, which the block's own
+  sign-off covers.
+* The block's derates. Every arc is nominal at its corner, so the chip's own
+  derate applies to it as to any cell.
+* The port budgets, the driving cells and loads, and the clock uncertainty.
+* The exceptions. The resets' 1.0 ns bound without clock latency becomes a
+  plain setup value, so the chip should bound each reset from its source
+  instead.
+* Every pin held by case analysis or held low in the mode. test_mode and
+  scan_en have no arcs in any model, and scan_out has none in func, so scan
+  is timed with the shift and capture models.
+
+The block has no path from an input to an output without a register, so no
+model has a combinational arc. The macro timing rests on typical-only views,
+so the models' macro paths are estimates.
