@@ -79,6 +79,27 @@ ci: test-model check-occ check-reset
 	$(MAKE) check-floorplan NUM_CORES=$(CI_CORES)
 
 # -----------------------------------------------------------------------------
+# Bad inputs for the project's checks
+# -----------------------------------------------------------------------------
+# Each script in tests/checks makes bad inputs from the databases named here
+# and passes only when its check fails on them with the expected message.
+# test-checks needs the placed design, test-checks-routed the ECO database.
+.PHONY: test-checks test-checks-routed
+
+test-checks:
+	bash tests/checks/occ_sim.sh
+	bash tests/checks/reset_x.sh
+	bash tests/checks/slvt_share.sh $(PLACED_ODB)
+	bash tests/checks/floorplan.sh $(BASE_RESULTS)
+	bash tests/checks/scan_shift.sh $(PLACED_ODB)
+
+# The base variant's SPEF predates the ECO, so it is the stale parasitics case
+test-checks-routed:
+	bash tests/checks/clock_report.sh $(FINAL_ODB) $(BASE_RESULTS)/6_final.spef
+	bash tests/checks/floorplan.sh $(BASE_RESULTS) $(FINAL_ODB)
+	bash tests/checks/scan_shift.sh --simulate $(FINAL_ODB)
+
+# -----------------------------------------------------------------------------
 # ECO on the routed block
 # -----------------------------------------------------------------------------
 # The ECO is a variant of its own. It repairs shift-mode hold, then buffers

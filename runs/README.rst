@@ -48,3 +48,5 @@ Records
 .. include:: route3.rst
 
 .. include:: route6.rst
+
+.. include:: checks.rst

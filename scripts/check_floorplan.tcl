@@ -338,7 +338,12 @@ foreach supply {VDD VSS} {
 }
 
 # Nothing but the supplies on M8 and M9
+# Routed signal wires are read as well as special wires. A via is counted
+# at its upper layer, which the decoder reports as the current layer.
 set above 0
+set decoder [odb::dbWireDecoder]
+set layer_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+  $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -348,6 +353,16 @@ foreach net [$block getNets] {
       if {![$box isVia] && [[$box getTechLayer] getName] in {M8 M9}} {
         incr above
       }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  for {set opcode [$decoder next]} {$opcode != $odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+    if {$opcode in $layer_opcodes && [[$decoder getLayer] getName] in {M8 M9}} {
+      incr above
     }
   }
 }

@@ -34,6 +34,64 @@ read_db $odb
 
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
+
+  # A SPEF of another database reads without an error, and the nets that it
+  # misses then time as if they had no wire. Every driver with a load must
+  # be annotated in full.
+  set listing [file rootname $report]_unannotated.txt
+  report_parasitic_annotation -report_unannotated > $listing
+  set block   [ord::get_db_block]
+  set section ""
+  set missing {}
+  set stream  [open $listing]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Found \d+ unannotated drivers\.$} $line]} {
+      set section whole
+    } elseif {[regexp {^Found \d+ partially unannotated drivers\.$} $line]} {
+      set section partial
+    } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
+      lappend missing $name
+    } elseif {$section eq "partial" && [regexp {^  \S+$} $line]} {
+      continue
+    } elseif {$section eq "whole" && [regexp {^ (\S+)$} $line -> name]} {
+      set iterm [$block findITerm $name]
+      set bterm [$block findBTerm $name]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      } elseif {$bterm ne "NULL"} {
+        set net [$bterm getNet]
+      } else {
+        puts stderr "clock_report: no pin $name, from $listing"
+        exit 2
+      }
+      set loads 0
+      if {$net ne "NULL"} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$iterm ne "NULL"} {
+          incr loads [llength [$net getBTerms]]
+        }
+      }
+      if {$loads > 0} {
+        lappend missing $name
+      }
+    } else {
+      puts stderr "clock_report: unparsed line in $listing: $line"
+      exit 2
+    }
+  }
+  close $stream
+  if {$section ne "partial"} {
+    puts stderr "clock_report: no annotation summary in $listing"
+    exit 2
+  }
+  if {[llength $missing] > 0} {
+    puts stderr "clock_report: $mode $corner: [llength $missing] driven nets without full parasitics in $::env(SPEF), such as [lrange $missing 0 2]"
+    exit 2
+  }
 } else {
   # Clock wires are estimated on M6, where the flow routes them. The
   # platform's clock wire model is four times as resistive.

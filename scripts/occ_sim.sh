@@ -2,10 +2,11 @@
 # =============================================================================
 # occ_sim.sh   Netlist simulation of the on-chip clock controller
 # =============================================================================
-# usage: scripts/occ_sim.sh [--expect N] [--netlist FILE]
+# usage: scripts/occ_sim.sh [--expect N] [--netlist FILE] [--work DIR]
 #   --expect N      pulses expected per capture (default 2). --expect 3 must fail.
 #   --netlist FILE  simulate FILE (module occ in ASAP7 cells) instead of
 #                   synthesising rtl/occ.sv. A broken netlist must fail.
+#   --work DIR      run folder (default build/cfg/occ_sim)
 set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,13 +17,21 @@ MODELS=$PLATFORM/verilog/stdcell
 
 EXPECT=2
 NETLIST=""
+USAGE="usage: $0 [--expect N] [--netlist FILE] [--work DIR]"
 while [ $# -gt 0 ]; do
   case $1 in
-    --expect)  EXPECT=$2; shift 2 ;;
-    --netlist) NETLIST=$(realpath "$2"); shift 2 ;;
-    *) echo "usage: $0 [--expect N] [--netlist FILE]"; exit 2 ;;
+    --expect)  [ $# -ge 2 ] || { echo "$USAGE"; exit 2; }; EXPECT=$2; shift 2 ;;
+    --netlist) [ $# -ge 2 ] || { echo "$USAGE"; exit 2; }; NETLIST=$2; shift 2 ;;
+    --work)    [ $# -ge 2 ] || { echo "$USAGE"; exit 2; }; BUILD=$2; shift 2 ;;
+    *) echo "$USAGE"; exit 2 ;;
   esac
 done
+[[ $EXPECT =~ ^[0-9]+$ ]] || { echo "FAIL occ_sim: --expect takes a pulse count"; exit 1; }
+if [ -n "$NETLIST" ]; then
+  [ -s "$NETLIST" ] || { echo "FAIL occ_sim: netlist $NETLIST not found"; exit 1; }
+  NETLIST=$(realpath "$NETLIST")
+fi
+BUILD=$(realpath -m "$BUILD")
 
 for tool in yosys sta iverilog vvp python3; do
   command -v $tool > /dev/null || { echo "FAIL occ_sim: $tool not found"; exit 1; }
@@ -86,8 +95,10 @@ for period in 1000 1250; do
     $MODELS/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_*.v > compile_$period.log 2>&1 \
     || { echo "FAIL occ_sim: compile error (compile_$period.log)"; status=1; continue; }
   vvp -n occ_tb_$period.vvp +sdf=occ_plain.sdf > sim_$period.log 2>&1 || true
-  grep -E "^(FAIL|PASS|occ_tb)|SDF ERROR" sim_$period.log || true
-  if grep -q "SDF ERROR" sim_$period.log || ! grep -q "^PASS occ_tb period $period ps" sim_$period.log; then
+  # An SDF cell that matches no instance leaves that cell without delays,
+  # so a warning fails the run like an error.
+  grep -E "^(FAIL|PASS|occ_tb)|SDF (ERROR|WARNING)" sim_$period.log || true
+  if grep -q "SDF \(ERROR\|WARNING\)" sim_$period.log || ! grep -q "^PASS occ_tb period $period ps" sim_$period.log; then
     status=1
   fi
 done

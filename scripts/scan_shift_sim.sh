@@ -11,19 +11,22 @@ NETLIST_TIMEOUT=300
 BUILD_TIMEOUT=900
 SIM_TIMEOUT=600
 
-ODB=$ROOT/build/route2/results/asap7/astilbe_tical/base/3_place.odb
+ODB=""
+RUN=""
 
 # A broken chain loses its middle flop in the simulated netlist only. It is
 # the bad input that must fail.
 BREAK_CHAIN=""
-USAGE="usage: $0 [--break-chain K] [ODB]"
+USAGE="usage: $0 [--break-chain K] [--work DIR] ODB"
 while [ $# -gt 0 ]; do
   case $1 in
     --break-chain) [ $# -ge 2 ] || { echo "$USAGE"; exit 2; }; BREAK_CHAIN=$2; shift 2 ;;
+    --work)        [ $# -ge 2 ] || { echo "$USAGE"; exit 2; }; RUN=$2; shift 2 ;;
     -*)            echo "$USAGE"; exit 2 ;;
     *)             ODB=$1; shift ;;
   esac
 done
+[ -n "$ODB" ] || { echo "$USAGE"; exit 2; }
 if [ -n "$BREAK_CHAIN" ] && ! [[ $BREAK_CHAIN =~ ^[0-7]$ ]]; then
   echo "FAIL scan_shift: --break-chain takes a chain number 0 to 7"
   exit 2
@@ -53,8 +56,11 @@ SRAM_MODELS=$(ls $ROOT/rtl/macros/*.sv 2> /dev/null)
 TESTBENCH=$ROOT/tests/scan/scan_shift_tb.sv
 [ -f "$TESTBENCH" ] || fail "$TESTBENCH not found"
 
-RUN=$ROOT/build/scan/shift
-[ -z "$BREAK_CHAIN" ] || RUN=$ROOT/build/scan/break_$BREAK_CHAIN
+if [ -z "$RUN" ]; then
+  RUN=$ROOT/build/scan/shift
+  [ -z "$BREAK_CHAIN" ] || RUN=$ROOT/build/scan/break_$BREAK_CHAIN
+fi
+RUN=$(realpath -m "$RUN")
 rm -rf "$RUN"
 mkdir -p "$RUN"
 cd "$RUN"

@@ -10,6 +10,12 @@ if {[info exists ::env(LIMIT_PCT)]} {
   set limit $::env(LIMIT_PCT)
 }
 
+# A limit that is not a number would be compared as a string
+if {![string is double -strict $limit]} {
+  puts stderr "slvt_share: LIMIT_PCT '$limit' is not a number"
+  exit 2
+}
+
 if {![file exists $odb]} {
   puts stderr "slvt_share: no database $odb"
   exit 2
@@ -20,6 +26,7 @@ read_db $odb
 # Taps, fill and decap cells are physical only and are left out.
 set total 0
 set slvt 0
+set unknown {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE"} {
@@ -32,7 +39,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr total
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt
+  } elseif {![string match *_ASAP7_75t_R $name] && ![string match *_ASAP7_75t_L $name]} {
+    lappend unknown $name
   }
+}
+
+# A cell of no known threshold flavour would count as not SLVT
+if {[llength $unknown] > 0} {
+  puts stderr "slvt_share: [llength $unknown] cells of no known flavour, such as [lrange [lsort -unique $unknown] 0 4]"
+  exit 2
 }
 
 if {$total == 0} {

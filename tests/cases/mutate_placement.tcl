@@ -31,5 +31,15 @@ foreach iterm [$net getITerms] {
   }
 }
 
+# A logic cell moved to 1 um east of the parameter store, inside its keep-out
+set macro [$block findInst u_par.u_macro]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    $inst setLocation [expr {[[$macro getBBox] xMax] + 1000}] [[$macro getBBox] yMin]
+    puts "mutate_placement: [$inst getName] moved into the keep-out of u_par"
+    break
+  }
+}
+
 file mkdir [file dirname $target_odb]
 write_db $target_odb

@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# =============================================================================
+# reset_x.sh   Bad inputs for the four-state reset simulation
+# =============================================================================
+set -uo pipefail
+source "$(dirname "$0")/expect.sh"
+
+WORK=$CHECKS_WORK/reset_x
+rm -rf "$WORK"
+mkdir -p "$WORK"
+CHECK=$ROOT/scripts/reset_x_sim.sh
+
+run_case good "RTL of rtl/" \
+  bash "$CHECK" --work "$WORK/good"
+expect pass "^PASS reset_x_tb: 1000 samples"
+
+run_case no_reset "resets never asserted" \
+  bash "$CHECK" --work "$WORK/no_reset" --no-reset
+expect fail "^FAIL reset_x_tb: [0-9]+ of 1000 samples with an unknown control output"
+
+run_case bvalid "RTL copy with bvalid_q out of the reset" \
+  bash -c "mkdir -p '$WORK/unreset' && cp -r '$ROOT/rtl' '$WORK/unreset/' &&
+           patch -s -p1 -d '$WORK/unreset' < '$ROOT/tests/cases/axi_bvalid_unreset.patch' &&
+           bash '$CHECK' --work '$WORK/bvalid' --rtl '$WORK/unreset/rtl'"
+expect fail "unknown control output at [0-9]+ ps: .* bvalid x " "^FAIL reset_x_sim$"
+
+run_case no_rtl "RTL folder missing" \
+  bash "$CHECK" --work "$WORK/no_rtl" --rtl "$WORK/missing"
+expect fail "^FAIL reset_x_sim: no astilbe_tical.sv in"
+
+finish reset_x_sim

@@ -143,3 +143,7 @@ netlist simulation and the four-state reset simulation. It takes about four
 hours at 8 threads and needs about 34 GB of memory for detailed routing.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make eco`, `make views`, `make check-floorplan`.
+`make test-checks` runs the project's checks on bad inputs made from the
+placed design and passes only when each check fails as it must, and
+`make test-checks-routed` does the same with the ECO database
+(`runs/checks.rst`).
