@@ -57,9 +57,13 @@ check-floorplan:
 # Continuous integration
 # -----------------------------------------------------------------------------
 PLACED_ODB     = $(FLOW_WORK)/results/asap7/astilbe_tical/base/3_place.odb
-CI_CORES      ?= 12
 
-.PHONY: ci test-model test-units check-occ check-reset
+# CI has the machine to itself, so its three independent parts run side by
+# side, each at its own fixed thread count.
+CI_FUNCTION_JOBS = 8
+CI_PLACE_CORES   = 6
+
+.PHONY: ci ci-function ci-layout ci-scripts test-model test-units check-occ check-reset
 
 test-model:
 	python3 -m pytest -q model/tests
@@ -70,13 +74,21 @@ check-occ:
 check-reset:
 	bash scripts/reset_x_sim.sh
 
-ci: test-model check-occ check-reset
+ci:
+	$(MAKE) --output-sync=target -j 3 ci-function ci-layout ci-scripts
+
+ci-scripts: test-model check-occ check-reset
+
+ci-function:
 	signoff run signoff/astilbe_tical.toml --only lock,design,bench,coverage,mutants \
-	  -j $(CI_CORES) --out build/signoff/ci_function
-	$(MAKE) place NUM_CORES=$(CI_CORES)
+	  -j $(CI_FUNCTION_JOBS) --out build/signoff/ci_function
+
+ci-layout:
+	$(MAKE) place NUM_CORES=$(CI_PLACE_CORES)
 	signoff run signoff/astilbe_tical.toml --early $(PLACED_ODB) \
-	  -j $(CI_CORES) --out build/signoff/ci_early
-	$(MAKE) check-floorplan NUM_CORES=$(CI_CORES)
+	  -j $(CI_PLACE_CORES) --out build/signoff/ci_early
+	$(MAKE) check-floorplan NUM_CORES=$(CI_PLACE_CORES)
+	$(MAKE) test-checks
 
 # -----------------------------------------------------------------------------
 # Bad inputs for the project's checks
@@ -197,22 +209,40 @@ check-views:
 FINAL_ODB      = $(RESULTS)/6_final.odb
 SIGNOFF_CORES ?= 8
 
-# The project's checks run whatever the verdict, and the target then fails
-# with the sign-off command's status.
+SIGNOFF_SPEF   = build/signoff/astilbe_tical/parasitics
+CHECK_JOBS    ?= 4
+PROJECT_CHECKS = check-clocks check-slvt check-final-floorplan check-final-scan check-occ \
+                 check-reset check-occ-netlist check-views
+
+.PHONY: project-checks $(PROJECT_CHECKS) check-clocks check-slvt check-final-floorplan \
+        check-final-scan check-occ-netlist
+
+# The project's checks run whatever the verdict, side by side, and their
+# bad-input tests follow, because those reuse the checks' own work folders.
+# The target fails if sign-off or any of them failed.
 signoff: views
 	signoff run signoff/astilbe_tical.toml -j $(SIGNOFF_CORES); echo $$? > build/signoff_status
-	bash scripts/clock_report.sh $(FINAL_ODB) build/clock_report \
-	  build/signoff/astilbe_tical/parasitics/SS.spef \
-	  build/signoff/astilbe_tical/parasitics/FF.spef
+	$(MAKE) --output-sync=target -k -j $(CHECK_JOBS) project-checks; echo $$? > build/checks_status
+	$(MAKE) test-checks-routed; echo $$? >> build/checks_status
+	@echo "sign-off status $$(cat build/signoff_status), project checks status" $$(cat build/checks_status)
+	test "$$(cat build/signoff_status) $$(cat build/checks_status | tr '\n' ' ')" = "0 0 0 "
+
+project-checks: $(PROJECT_CHECKS)
+
+check-clocks:
+	bash scripts/clock_report.sh $(FINAL_ODB) build/clock_report $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef
+
+check-slvt:
 	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/slvt_share.tcl
+
+check-final-floorplan:
 	$(MAKE) check-floorplan CHECK_ODB=$(FINAL_ODB)
+
+check-final-scan:
 	bash scripts/scan_shift_sim.sh $(FINAL_ODB)
-	bash scripts/occ_sim.sh
-	bash scripts/reset_x_sim.sh
-	bash scripts/occ_netlist_sim.sh $(FINAL_ODB) \
-	  build/signoff/astilbe_tical/parasitics/SS.spef \
-	  build/signoff/astilbe_tical/parasitics/FF.spef
-	exit $$(cat build/signoff_status)
+
+check-occ-netlist:
+	bash scripts/occ_netlist_sim.sh $(FINAL_ODB) $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef
 
 # -----------------------------------------------------------------------------
 # Layout picture by unit
