@@ -115,10 +115,10 @@ test-checks-routed:
 # ECO on the routed block
 # -----------------------------------------------------------------------------
 # The ECO is a variant of its own. It repairs shift-mode hold, then buffers
-# the output ports and repairs the functional mode, each step on parasitics
-# extracted from the routed block before it. Each step keeps every wire that
-# it did not change and routes only the changed nets again. The flow's final
-# report and GDS then run on the result.
+# the output ports and repairs the functional mode, both on parasitics
+# extracted from the routed block. Every wire that the edits did not touch
+# stays, and the functional step routes the changed nets of both steps. The
+# flow's final report and GDS then run on the result.
 BASE_RESULTS    = $(FLOW_WORK)/results/asap7/astilbe_tical/base
 RESULTS         = $(FLOW_WORK)/results/asap7/astilbe_tical/eco
 ECO_HOLD_MARGIN = 5
@@ -138,10 +138,8 @@ $(RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_SCRIPTS)
 	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=eco_shift \
 	  ECO_INPUT=$(BASE_RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/eco_base.spef \
 	  ECO_SDC=$(CURDIR)/constraints/shift.sdc
-	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_shift \
-	  ECO_INPUT=$(RESULTS)/eco_shift.odb ECO_SPEF=$(RESULTS)/eco_shift.spef
 	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_INPUT=$(RESULTS)/eco_shift.odb ECO_SPEF=$(RESULTS)/eco_shift.spef \
+	  ECO_INPUT=$(RESULTS)/eco_shift.odb ECO_SPEF=$(RESULTS)/eco_base.spef \
 	  ECO_SDC=$(CURDIR)/constraints/func.sdc
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
 	$(ECO_RUN) do-6_report

@@ -107,10 +107,11 @@ proc eco_neighbours {changed} {
 }
 
 # Every other wire stays as routed. Nets whose pins changed, and the nets of
-# moved or resized cells, lose their wires; global routing guides them again
-# from the incremental state that the caller opened, and the detailed router
-# routes them among the old wires.
-proc eco_route_changed {changed} {
+# moved or resized cells and of their neighbours, lose their wires. Global
+# routing guides the changed nets again from the incremental state that the
+# caller opened, and the guides are kept in the database. With detail set,
+# the detailed router then routes every net without wires among the old ones.
+proc eco_route_changed {changed detail} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
@@ -140,6 +141,9 @@ proc eco_route_changed {changed} {
   utl::info FLW 950 "[llength $changed] cells changed, [dict size $nets] nets routed again ($destroyed had wires)"
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  if {!$detail} {
+    return
+  }
 
   # A pin whose neighbour changed can lose its access points while its net
   # keeps the old wire (DRT-1231). Such nets lose their wires too, and the

@@ -77,7 +77,7 @@ set changed [eco_changed_insts]
 eco_legalise $changed
 set changed [eco_changed_insts]
 
-eco_route_changed $changed
+eco_route_changed $changed 1
 
 report_worst_slack -max
 report_worst_slack -min

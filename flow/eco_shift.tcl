@@ -17,7 +17,8 @@ eco_legalise $changed
 set changed [eco_changed_insts]
 utl::info FLW 951 "[llength $changed] cells added, resized or moved for shift-mode hold"
 
-eco_route_changed $changed
+# The functional step routes these nets with its own
+eco_route_changed $changed 0
 
 report_worst_slack -min
 write_db $::env(RESULTS_DIR)/eco_shift.odb
