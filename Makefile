@@ -11,7 +11,9 @@ FLOW_WORK      ?= $(CURDIR)/build/flow
 # flow's list goes on the command line: DFFHQx4 has no scan twin.
 DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own Makefile is not safe under parallel make, so its stages run
+# one at a time whatever the caller's -j.
+ORFS            = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                   FLOW_HOME=$(FLOW_HOME) \
                   WORK_HOME=$(FLOW_WORK) \
@@ -164,7 +166,7 @@ VIEWS_MODES     = func shift capture
 VIEWS_CORNERS   = SS FF
 VIEWS_SCRIPTS   = $(addprefix flow/,views_load.tcl views_layout.tcl views_sdc.tcl views_model.tcl views_manifest.sh) \
                   $(wildcard constraints/*.sdc)
-VIEWS_RUN       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+VIEWS_RUN       = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
                   WORK_HOME=$(abspath $(VIEWS))/work NUM_CORES=$(VIEWS_THREADS) \
                   VIEWS_ODB=$(abspath $(RESULTS))/6_final.odb \
