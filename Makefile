@@ -71,23 +71,28 @@ test-model:
 	python3 -m pytest -q model/tests
 
 check-occ:
-	bash scripts/occ_sim.sh
+	$(CLEAN_MAKE) bash scripts/occ_sim.sh
 
 check-reset:
-	bash scripts/reset_x_sim.sh
+	$(CLEAN_MAKE) bash scripts/reset_x_sim.sh
 
 ci:
 	$(MAKE) --output-sync=target -j 3 ci-function ci-layout ci-scripts
 
 ci-scripts: test-model check-occ check-reset
 
+# The sign-off command and the checks build their simulations with make,
+# which must not see this make's job server or output options.
+CLEAN_MAKE       = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
+SIGNOFF_RUN      = $(CLEAN_MAKE) signoff run
+
 ci-function:
-	signoff run signoff/astilbe_tical.toml --only lock,design,bench,coverage,mutants \
+	$(SIGNOFF_RUN) signoff/astilbe_tical.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_FUNCTION_JOBS) --out build/signoff/ci_function
 
 ci-layout:
 	$(MAKE) place NUM_CORES=$(CI_PLACE_CORES)
-	signoff run signoff/astilbe_tical.toml --early $(PLACED_ODB) \
+	$(SIGNOFF_RUN) signoff/astilbe_tical.toml --early $(PLACED_ODB) \
 	  -j $(CI_PLACE_CORES) --out build/signoff/ci_early
 	$(MAKE) check-floorplan NUM_CORES=$(CI_PLACE_CORES)
 	$(MAKE) test-checks
@@ -101,17 +106,17 @@ ci-layout:
 .PHONY: test-checks test-checks-routed
 
 test-checks:
-	bash tests/checks/occ_sim.sh
-	bash tests/checks/reset_x.sh
-	bash tests/checks/slvt_share.sh $(PLACED_ODB)
-	bash tests/checks/floorplan.sh $(BASE_RESULTS)
-	bash tests/checks/scan_shift.sh $(PLACED_ODB)
+	$(CLEAN_MAKE) bash tests/checks/occ_sim.sh
+	$(CLEAN_MAKE) bash tests/checks/reset_x.sh
+	$(CLEAN_MAKE) bash tests/checks/slvt_share.sh $(PLACED_ODB)
+	$(CLEAN_MAKE) bash tests/checks/floorplan.sh $(BASE_RESULTS)
+	$(CLEAN_MAKE) bash tests/checks/scan_shift.sh $(PLACED_ODB)
 
 # The base variant's SPEF predates the ECO, so it is the stale parasitics case
 test-checks-routed:
-	bash tests/checks/clock_report.sh $(FINAL_ODB) $(BASE_RESULTS)/6_final.spef
-	bash tests/checks/floorplan.sh $(BASE_RESULTS) $(FINAL_ODB)
-	bash tests/checks/scan_shift.sh --simulate $(FINAL_ODB)
+	$(CLEAN_MAKE) bash tests/checks/clock_report.sh $(FINAL_ODB) $(BASE_RESULTS)/6_final.spef
+	$(CLEAN_MAKE) bash tests/checks/floorplan.sh $(BASE_RESULTS) $(FINAL_ODB)
+	$(CLEAN_MAKE) bash tests/checks/scan_shift.sh --simulate $(FINAL_ODB)
 
 # -----------------------------------------------------------------------------
 # ECO on the routed block
@@ -175,7 +180,7 @@ VIEWS_RUN       = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: views check-views signoff check-scan
 
 check-scan:
-	bash scripts/scan_shift_sim.sh $(PLACED_ODB)
+	$(CLEAN_MAKE) bash scripts/scan_shift_sim.sh $(PLACED_ODB)
 
 views: $(VIEWS)/MANIFEST
 
@@ -196,12 +201,12 @@ $(VIEWS)/MANIFEST: $(RESULTS)/6_final.gds $(VIEWS_SCRIPTS)
 	    done; \
 	  done; \
 	done
-	bash flow/views_manifest.sh $(VIEWS) $(RESULTS) > $(VIEWS)/work/MANIFEST
+	$(CLEAN_MAKE) bash flow/views_manifest.sh $(VIEWS) $(RESULTS) > $(VIEWS)/work/MANIFEST
 	mv $(VIEWS)/work/MANIFEST $(VIEWS)/MANIFEST
 
 # Needs sign-off's report of the same database
 check-views:
-	bash scripts/check_views.sh $(VIEWS) $(VIEWS_SIGNOFF)
+	$(CLEAN_MAKE) bash scripts/check_views.sh $(VIEWS) $(VIEWS_SIGNOFF)
 
 # -----------------------------------------------------------------------------
 # Sign-off of the whole design, with the project's own checks
@@ -221,7 +226,7 @@ PROJECT_CHECKS = check-clocks check-slvt check-final-floorplan check-final-scan 
 # bad-input tests follow, because those reuse the checks' own work folders.
 # The target fails if sign-off or any of them failed.
 signoff: views
-	signoff run signoff/astilbe_tical.toml -j $(SIGNOFF_CORES); echo $$? > build/signoff_status
+	$(SIGNOFF_RUN) signoff/astilbe_tical.toml -j $(SIGNOFF_CORES); echo $$? > build/signoff_status
 	$(MAKE) --output-sync=target -k -j $(CHECK_JOBS) project-checks; echo $$? > build/checks_status
 	$(MAKE) test-checks-routed; echo $$? >> build/checks_status
 	@echo "sign-off status $$(cat build/signoff_status), project checks status" $$(cat build/checks_status)
@@ -230,7 +235,7 @@ signoff: views
 project-checks: $(PROJECT_CHECKS)
 
 check-clocks:
-	bash scripts/clock_report.sh $(FINAL_ODB) build/clock_report $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef
+	$(CLEAN_MAKE) bash scripts/clock_report.sh $(FINAL_ODB) build/clock_report $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef
 
 check-slvt:
 	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/slvt_share.tcl
@@ -239,10 +244,10 @@ check-final-floorplan:
 	$(MAKE) check-floorplan CHECK_ODB=$(FINAL_ODB)
 
 check-final-scan:
-	bash scripts/scan_shift_sim.sh $(FINAL_ODB)
+	$(CLEAN_MAKE) bash scripts/scan_shift_sim.sh $(FINAL_ODB)
 
 check-occ-netlist:
-	bash scripts/occ_netlist_sim.sh $(FINAL_ODB) $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef
+	$(CLEAN_MAKE) bash scripts/occ_netlist_sim.sh $(FINAL_ODB) $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef
 
 # -----------------------------------------------------------------------------
 # Layout picture by unit

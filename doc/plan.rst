@@ -441,7 +441,9 @@ the plan's positions, because every domain spans the core from west to east.
    costs more than the wire it saves up to that length. Only scan_clk, whose
    trunk to the four roots is 124 µm, has one. The trunk buffers are fixed.
 3. Every SRAM clock pin is held off the tree, and the tree builder makes
-   SLVT BUFx12f trees in clusters of 30 sinks within 60 µm.
+   SLVT BUFx12f trees in clusters of 30 sinks within 60 µm. Clock nets are
+   routed on M6 and M7, whose resistance per micron is 40% below that of M4
+   and M5, and the tree builder uses the M6 wire model.
 4. Each SRAM gets a leaf buffer of its own beside its clock pins, fed from the
    net above the nearest register leaf.
 5. The raw clk_smp clock is delayed at its controller until it arrives with
@@ -452,6 +454,15 @@ the plan's positions, because every domain spans the core from west to east.
 7. The controller's control flops stay on the raw clock. They are delayed to
    the tree's mean arrival plus half the larger of the capture and shift
    offsets, so that they fall within the skew limit in all three modes.
+
+The trees are built to leave at least 10 ps of skew and 30 ps of insertion
+delay below the specification's limits of 80 ps and 350 ps after routing, in
+every mode and at both corners, so that the ECO stage can edit the block
+without breaking either limit. With the lower layers, the latest clk_smp sinks
+of route6 lost 69 ps in the wires of two long nets against 4 ps for the
+earliest, and the rows left 2.1 ps of skew and 16 ps of insertion. The ECO
+feeds any new clock-pin buffer from the net above the leaf, so that no
+register gains a level.
 
 In shift every domain runs on scan_clk, and the clk_cfg tree then arrives
 ahead of the clk_smp tree by about the clk_cfg delay. The hold paths from
