@@ -124,31 +124,43 @@ test-checks-routed:
 # The ECO is a variant of its own. It repairs shift-mode hold, then buffers
 # the output ports and repairs the functional mode, both on parasitics
 # extracted from the routed block. Every wire that the edits did not touch
-# stays, and the functional step routes the changed nets of both steps. The
-# flow's final report and GDS then run on the result.
+# stays, and the functional step routes the changed nets of both steps. A
+# last step repairs slew and timing again on parasitics extracted from the
+# ECO's own routes. The flow's final report and GDS then run on the result.
 BASE_RESULTS    = $(FLOW_WORK)/results/asap7/astilbe_tical/base
 RESULTS         = $(FLOW_WORK)/results/asap7/astilbe_tical/eco
 ECO_HOLD_MARGIN = 5
 ECO_RUN         = $(ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-ECO_SCRIPTS     = $(addprefix flow/,eco_extract.tcl eco_load.tcl eco_shift.tcl eco_route.tcl) \
-                  constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+ECO_COMMON      = flow/eco_load.tcl constraints/common.sdc
 
 .PHONY: eco
 
 eco: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(BASE_RESULTS)/6_final.gds $(ECO_SCRIPTS)
+$(RESULTS)/eco_base.spef: $(BASE_RESULTS)/6_final.gds flow/eco_extract.tcl
 	mkdir -p $(FLOW_WORK)/objects/asap7/astilbe_tical/eco
 	cp -r $(FLOW_WORK)/objects/asap7/astilbe_tical/base/. $(FLOW_WORK)/objects/asap7/astilbe_tical/eco/
 	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_base \
-	  ECO_INPUT=$(BASE_RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/eco_base.spef
+	  ECO_INPUT=$(BASE_RESULTS)/6_final.odb ECO_SPEF=$@
+
+$(RESULTS)/eco_shift.odb: $(RESULTS)/eco_base.spef flow/eco_shift.tcl constraints/shift.sdc $(ECO_COMMON)
 	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=eco_shift \
-	  ECO_INPUT=$(BASE_RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/eco_base.spef \
-	  ECO_SDC=$(CURDIR)/constraints/shift.sdc
+	  ECO_INPUT=$(BASE_RESULTS)/6_final.odb ECO_SPEF=$< ECO_SDC=$(CURDIR)/constraints/shift.sdc
+
+$(RESULTS)/eco_route.odb: $(RESULTS)/eco_shift.odb flow/eco_route.tcl constraints/func.sdc $(ECO_COMMON)
 	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_INPUT=$(RESULTS)/eco_shift.odb ECO_SPEF=$(RESULTS)/eco_base.spef \
-	  ECO_SDC=$(CURDIR)/constraints/func.sdc
+	  ECO_INPUT=$< ECO_SPEF=$(RESULTS)/eco_base.spef ECO_SDC=$(CURDIR)/constraints/func.sdc
+
+$(RESULTS)/eco_route.spef: $(RESULTS)/eco_route.odb flow/eco_extract.tcl
+	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_route \
+	  ECO_INPUT=$< ECO_SPEF=$@
+
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/eco_route.spef flow/eco_slew.tcl constraints/func.sdc $(ECO_COMMON)
+	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew \
+	  ECO_INPUT=$(RESULTS)/eco_route.odb ECO_SPEF=$< ECO_SDC=$(CURDIR)/constraints/func.sdc
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb
 	$(ECO_RUN) do-6_report
 	$(ECO_RUN) do-gds
 

@@ -82,4 +82,4 @@ eco_route_changed $changed 1
 report_worst_slack -max
 report_worst_slack -min
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/eco_route.odb
