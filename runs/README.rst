@@ -26,7 +26,7 @@ route4     3cc0c0b   global route     +0.0      0          +20.0      0         
 route5     3cc0c0b   global route     n/a       n/a        n/a        n/a       n/a    stopped at the tree report
 route6     3cc0c0b   sign-off timing  -4.2      -14.6      -14.3      0         0      107,869 cells
 route6eco  3cc0c0b   sign-off         +7.9      0          +3.2       0         0      108,538 placed cells
-route7     3cc0c0b   sign-off         +0.5      0          +3.3       0         0      106,345 placed cells
+route7     3cc0c0b   sign-off         +0.5      0          +3.4       0         0      106,349 placed cells
 =========  ========  ===============  ========  =========  =========  ========  =====  ===========================
 
 Runs marked tree ran on the working tree while the units were being

@@ -129,3 +129,24 @@ clock that is high when test_mode changes is cut short or starts late at
 the plain AO22 mode multiplexer (29 of 80 func-to-shift and 33 of 80
 shift-to-func changes at SS). The bad-input tests of every project check
 passed in the same run.
+
+Sign-off after the slew step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views and the whole sign-off run followed the slew step at commit
+e0a8cd0. The run was made with ``--record``, because the first run's
+figures had moved from route6's, and ended with SIGNOFF OPEN: 26 checks
+passed, and ``rtl`` and ``electrical`` are open.
+
+::
+
+   fail slew/func/SS: 2 pins over; worst _128409_/C1 0.4163 ns (at most 0.32), wire22000/Y 0.4143 ns (at most 0.32)
+
+The two pins are on a long-wire buffer that the slew step inserted itself,
+so the cause is the same one level down. Setup is +0.47 ps at SS, hold
++3.4 ps (shift, FF), IR drop 2.51% and power 96.7 mW at TT. The project's
+checks gave the same results as after the first ECO (clock report 24 of 24,
+insertion at most 304.8 ps and skew at most 66.2 ps, SLVT 6.44%, floorplan
+check, scan shift 8 of 8, view check 6 of 6 and every bad-input test as
+expected), and the controller netlist simulation fails on the same runts
+at the test_mode changes.

@@ -26,40 +26,38 @@ The design is **not signed off**. The RTL is frozen (below). Run `route7`
 rebuilt the block from an empty build folder with `make signoff` at 8
 threads, through placement, the trees, routing, an ECO that keeps every
 unchanged wire, GDS, the hand-off views, the whole sign-off run and the
-project's checks. Its sign-off after the first ECO step ended with SIGNOFF
-FAIL: 26 checks passed, `rtl` and `electrical` were open and `record`
-failed (the exceptions' coverage moved with the new netlist). A slew step
-on the ECO's own routes was added after that run and routed clean, and its
-sign-off run, which renews the record, had not ended when this table was
-written. Every open item stands in `signoff/pending` with its figure. The
-run table and records are in `runs/` (`runs/route7.rst`).
+project's checks. After the ECO's slew step, the whole sign-off run (with
+`--record`, since the netlist had moved the recorded figures) ended with
+SIGNOFF OPEN: 26 checks passed, and `rtl` and `electrical` are open. Every
+open item stands in `signoff/pending` with its figure. The run table and
+records are in `runs/` (`runs/route7.rst`).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off in every mode | SIGNOFF PASS | SIGNOFF FAIL, 26 passed, rtl and electrical open, record failed | route7 first ECO, whole run | open |
-| Setup, every mode, SS | no negative slack | +0.47 ps (func and capture) | route7 first ECO, sign-off | closed |
-| Hold, every mode and corner | no negative slack | +3.3 ps (shift, FF) | route7 first ECO, sign-off | closed |
-| Slew, capacitance, fanout | Liberty and SDC limits | 10 pins over 320 ps at SS, worst 497 ps | route7 first ECO, sign-off | open |
+| Sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN, 26 passed, rtl and electrical open | route7 after the slew step, whole run | open |
+| Setup, every mode, SS | no negative slack | +0.47 ps (func and capture) | route7, sign-off | closed |
+| Hold, every mode and corner | no negative slack | +3.4 ps (shift, FF) | route7, sign-off | closed |
+| Slew, capacitance, fanout | Liberty and SDC limits | 2 pins over 320 ps at SS, worst 416 ps (10 pins, 497 ps, before the slew step) | route7, sign-off | open |
 | Register comparison with the RTL | every register | 83 of 12,837 differ or unmatched | route7, sign-off `rtl` | open |
-| Skew per domain and mode | at most 80 ps | 66.7 ps worst (clk_est, func, SS), 24 of 24 rows | route7 first ECO, `scripts/clock_report.sh` on sign-off's SPEF | closed |
-| Insertion delay per domain and mode | at most 350 ps | 304.7 ps worst (clk_est, shift, SS) | route7 first ECO, same | closed |
-| SLVT share | at most 28% of cells | 6.44% (6,829 of 105,964 cells) | route7 first ECO, `scripts/slvt_share.tcl` | closed |
-| Static IR drop per rail | at most 3% | 2.51% (17.5 mV), 96.7 mW at TT | route7 first ECO, sign-off | closed |
+| Skew per domain and mode | at most 80 ps | 66.2 ps worst (clk_est, func, SS), 24 of 24 rows | route7, `scripts/clock_report.sh` on sign-off's SPEF | closed |
+| Insertion delay per domain and mode | at most 350 ps | 304.8 ps worst (clk_est, shift, SS) | route7, same | closed |
+| SLVT share | at most 28% of cells | 6.44% (6,829 of 105,968 cells) | route7, `scripts/slvt_share.tcl` | closed |
+| Static IR drop per rail | at most 3% | 2.51% (17.5 mV), 96.7 mW at TT | route7, sign-off | closed |
 | Utilisation at the floorplan | 52% | 51.9% (core 222.16 x 158.76 µm) | route7, `scripts/check_floorplan.tcl` | closed |
 | Die outline | at most 36,934 µm² | 36,934 µm² | route7, sign-off `goals` | closed |
 | OCC simulation of `rtl/occ.sv` | two pulses per capture, no runt | 2 pulses at 1000 and 1250 ps, no runt | `scripts/occ_sim.sh` | closed |
-| OCC simulation of the routed controllers | two pulses per capture, no runt at any mode change, SS and FF | 240 of 240 captures right, runts at 62 of 160 test_mode changes (SS) | route7 first ECO, `scripts/occ_netlist_sim.sh` | open |
+| OCC simulation of the routed controllers | two pulses per capture, no runt at any mode change, SS and FF | 240 of 240 captures right, runts at 62 of 160 test_mode changes (SS) | route7, `scripts/occ_netlist_sim.sh` | open |
 | Four-state reset simulation | no unknown control output | pass | `scripts/reset_x_sim.sh` | closed |
-| Scan shift through every chain | every chain | 8 of 8 chains on the routed netlist | route7 first ECO, `scripts/scan_shift_sim.sh` | closed |
-| Hand-off SDC against sign-off | same worst slack | 6 of 6 mode and corner pairs within 1 ps | route7 first ECO, `scripts/check_views.sh` | closed |
+| Scan shift through every chain | every chain | 8 of 8 chains on the routed netlist | route7, `scripts/scan_shift_sim.sh` | closed |
+| Hand-off SDC against sign-off | same worst slack | 6 of 6 mode and corner pairs within 1 ps | route7, `scripts/check_views.sh` | closed |
 | Bench on RTL and netlist | every run passes | 12 of 12 runs, 24 of 24 netlist items | route7, sign-off `bench`, `gatesim` | closed |
 | Coverage and mutants | sign-off bars | pass, one survivor listed below | route7, sign-off | closed |
 | Estimator MAC cycles per update | at most 80 | 75.9 (37.97 x 2) | bench workload | closed |
 | Update latency | at most 40 clk_est cycles | 38 | bench, every estimator run | closed |
-| Placed instances | about 50,000 (plan estimate) | 106,345 placed cells | route7, sign-off | missed, size corrected in the specification |
+| Placed instances | about 50,000 (plan estimate) | 106,349 placed cells | route7, sign-off | missed, size corrected in the specification |
 
 The figures come from the RTL of commit 3cc0c0b and the flow of commit
-37a51d9 (route7 and its first ECO). The clock figures are those of
+e0a8cd0 (route7 after the ECO's slew step, folder `build/flow`). The clock figures are those of
 `scripts/clock_report.sh`, from the source port to every register and SRAM
 clock pin with the controller included, in each of func, shift and capture
 at SS and FF.
@@ -79,12 +77,13 @@ of 226.476 x 163.080 µm (36,934 µm²) and a core of 222.156 x 158.760 µm
 The items below are open. Each sign-off miss also stands in
 `signoff/pending`.
 
-- **electrical.** Ten pins exceed the 320 ps slew limit at SS (worst
-  497 ps) after the first ECO of route7. All of them are on long-wire
-  buffers that the functional ECO step inserted while their nets had no
-  wires. The ECO's last step now repairs slew on its own extracted routes.
-  On route7 it fixed five violations and routed clean, and its sign-off had
-  not ended when this was written.
+- **electrical.** Two pins exceed the 320 ps slew limit at SS (worst
+  416 ps) in route7. The functional ECO step left ten (497 ps), all on
+  long-wire buffers that it inserted while their nets had no wires. The
+  slew step, which repairs on the ECO's own extracted routes, fixed eight,
+  and the two left are on a buffer that it inserted itself (wire22000), the
+  same cause one level down. Judging the ECO's new nets with estimated wires,
+  or repeating the step until it adds no buffer, has not been tried.
 - **rtl.** Sign-off's register comparison with the RTL finds 75 registers
   whose next states differ and 8 without a partner: the stride and
   word-count bits of the capture descriptor, gap_q, and the reference
@@ -100,14 +99,14 @@ The items below are open. Each sign-off miss also stands in
   160 test_mode changes at SS). The specification has test_mode change only
   with the clocks low. A glitch-free mode multiplexer needs an RTL change
   after freeze, which has not been made.
-- **record.** Sign-off's record holds the figures of route6, whose netlist
-  differs, so route7's exceptions cover 20,406 endpoints against 20,468.
-  The record is renewed in the sign-off run of the slew step.
+- **record.** The first sign-off of route7 failed `record`, since its
+  exceptions cover 20,406 endpoints against route6's 20,468. The run after
+  the slew step recorded route7's figures in `runs/signoff.csv`.
 - The positive gain saturation in `rls_lane` is a surviving mutant that no
   stimulus can reach: the largest gain is 8,388,093, below the saturation
   value 8,388,607, for every one of the 32,768 reciprocal mantissas
   (model sweep and RTL reading).
-- The block has 106,345 placed cells against the plan's estimate of about
+- The block has 106,349 placed cells against the plan's estimate of about
   50,000 placed instances. The specification's size is corrected to about
   100,000.
 - The SRAM timing and power views are typical only, so every figure that
