@@ -155,9 +155,27 @@ $(RESULTS)/eco_route.spef: $(RESULTS)/eco_route.odb flow/eco_extract.tcl
 	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_route \
 	  ECO_INPUT=$< ECO_SPEF=$@
 
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/eco_route.spef flow/eco_slew.tcl constraints/func.sdc $(ECO_COMMON)
-	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew \
-	  ECO_INPUT=$(RESULTS)/eco_route.odb ECO_SPEF=$< ECO_SDC=$(CURDIR)/constraints/func.sdc
+# Slew rounds repeat, each on parasitics extracted from the one before,
+# until a round changes no cell. A fourth round that still changes cells
+# stops the flow, since the rounds do not then converge.
+ECO_SLEW_ROUNDS = 4
+
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/eco_route.spef flow/eco_slew.tcl flow/eco_extract.tcl constraints/func.sdc $(ECO_COMMON)
+	rm -f $(RESULTS)/eco_slew_*
+	input=$(RESULTS)/eco_route.odb; spef=$<; \
+	for round in $$(seq 1 $(ECO_SLEW_ROUNDS)); do \
+	  $(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew_$$round \
+	    ECO_INPUT=$$input ECO_SPEF=$$spef ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	    ECO_OUTPUT=$(RESULTS)/eco_slew_$$round.odb ECO_CHANGES=$(RESULTS)/eco_slew_$$round.changes || exit 1; \
+	  input=$(RESULTS)/eco_slew_$$round.odb; \
+	  changes=$$(cat $(RESULTS)/eco_slew_$$round.changes) || exit 1; \
+	  echo "slew round $$round changed $$changes cells"; \
+	  if [ "$$changes" = 0 ]; then cp $$input $@; exit 0; fi; \
+	  spef=$(RESULTS)/eco_slew_$$round.spef; \
+	  $(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_slew_$$round \
+	    ECO_INPUT=$$input ECO_SPEF=$$spef || exit 1; \
+	done; \
+	echo "slew rounds did not converge in $(ECO_SLEW_ROUNDS) rounds"; exit 1
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb

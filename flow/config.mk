@@ -40,15 +40,17 @@ export GDS_ALLOW_EMPTY         =  fake.*
 # Synthesis
 # -----------------------------------------------------------------------------
 # The stock adder map and area script leave the multipliers too slow for
-# 1 GHz at SS, so ABC maps plain gates for delay. FSM recoding turned the
-# capture unit's 3-bit entry register into eight one-hot flops, and sign-off's
-# register-by-register comparison with the RTL then found 88 next states that
-# differ, so state registers keep their encoding.
+# 1 GHz at SS, so ABC maps plain gates for delay. FSM recoding is off, so
+# that state registers keep their RTL encoding and names. The capture unit's
+# descriptor words become registers before synthesis, so that their names
+# follow the RTL bits, and its always-one stride bit 0 registers are kept
+# (synth_desc.tcl).
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              =  -noabc -nofsm
 export ABC_AREA                =  0
 export ABC_CLOCK_PERIOD_IN_PS  =  1000
 export SYNTH_REPEATABLE_BUILD  =  1
+export SYNTH_CANONICALIZE_TCL  =  $(FLOW_DIR)/synth_desc.tcl
 
 # The stock metrics reports time the whole design again at every stage.
 export SKIP_REPORT_METRICS     =  1

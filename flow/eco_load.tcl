@@ -6,6 +6,12 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 
+# The flow's stages bar these cells, and so does every ECO step. Without it,
+# route7's ECO used delay cells as 222 hold buffers (HB4xp67) and as 15
+# long-wire buffers (HB1xp67), and the weak long-wire ones drove their new
+# wires over the slew limit.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
