@@ -131,7 +131,7 @@ BASE_RESULTS    = $(FLOW_WORK)/results/asap7/astilbe_tical/base
 RESULTS         = $(FLOW_WORK)/results/asap7/astilbe_tical/eco
 ECO_HOLD_MARGIN = 5
 ECO_RUN         = $(ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-ECO_COMMON      = flow/eco_load.tcl constraints/common.sdc
+ECO_COMMON      = flow/eco_load.tcl flow/dpl_reach.tcl constraints/common.sdc
 
 .PHONY: eco
 

@@ -117,6 +117,7 @@ export HOLD_SLACK_MARGIN       =  20
 # Global-route parasitics cost route3 55 ps of setup and 38 ps of hold at
 # FF against the tree's estimate, so timing is repaired again on them.
 export SKIP_INCREMENTAL_REPAIR =  0
+export PRE_GLOBAL_ROUTE_TCL    =  $(FLOW_DIR)/dpl_reach.tcl
 
 # The kit has no antenna rules, and one antenna check of the routed block
 # took 35 minutes, so the repair loop after detailed routing is skipped and

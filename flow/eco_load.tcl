@@ -12,6 +12,8 @@ read_db $::env(ECO_INPUT)
 # wires over the slew limit.
 set_dont_use $::env(DONT_USE_CELLS)
 
+source [file join [file dirname [info script]] dpl_reach.tcl]
+
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
