@@ -172,9 +172,18 @@ proc eco_route_changed {changed detail} {
       error $message
     }
     foreach {line pin} $pins {
-      set pin  [string map {\\ {}} $pin]
+      # The router prints the name as the database holds it, with the
+      # brackets of the RTL's arrays escaped (route8 stopped here when the
+      # escapes were taken out).
       set slash [string last / $pin]
-      set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set name  [string range $pin 0 [expr {$slash - 1}]]
+      set inst  [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, whose instance is not in the block"
+      }
       set net   [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
