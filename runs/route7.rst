@@ -1,5 +1,5 @@
 Clean Rebuild with Clock Layers and Incremental ECO (route7)
------------------------------------------------------------
+------------------------------------------------------------
 
 route7 is the first build of the frozen RTL (commit 3cc0c0b) from an empty
 build folder with ``make signoff`` at 8 threads, and the first synthesis
