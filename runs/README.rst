@@ -27,7 +27,7 @@ route5     3cc0c0b   global route     n/a       n/a        n/a        n/a       
 route6     3cc0c0b   sign-off timing  -4.2      -14.6      -14.3      0         0      107,869 cells
 route6eco  3cc0c0b   sign-off         +7.9      0          +3.2       0         0      108,538 placed cells
 route7     3cc0c0b   sign-off         +0.5      0          +3.4       0         0      106,349 placed cells
-route8     3cc0c0b   detailed route   +1.0      n/a        n/a        0         0      ECO running at this record
+route8     3cc0c0b   ECO route        +1.0      n/a        n/a        0         2,397  stopped, ECO route unconverged
 =========  ========  ===============  ========  =========  =========  ========  =====  ===========================
 
 Runs marked tree ran on the working tree while the units were being
@@ -36,8 +36,8 @@ route2 figures after global routing come from parasitics estimated on
 the global routes (``runs/route2.rst``). From route3 on, a run that reached
 sign-off gives sign-off's figures. Hold WNS is then the worst of every mode
 and corner (shift at FF in route3 and route6), and TNS is the setup total.
-route8's WNS is the flow's after the repair that follows global routing;
-its detailed route has no timing figure of its own. route4 to route6 start
+route8's WNS is the flow's after the repair that follows global routing,
+and its DRC figure is that of the ECO's detailed route. route4 to route6 start
 from the route3 placement and differ from it in
 their clock hooks, the repair after global routing and the ECO. The flow
 settings of each run are those of the commit named in its record.

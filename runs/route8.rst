@@ -5,7 +5,8 @@ route8 is the build of the frozen RTL (commit 3cc0c0b) from a clean
 checkout and an empty build folder by ``make signoff`` at 8 threads. It was
 started at commit 8250922 and stopped in the functional ECO step (below);
 after the fix of commit cedf00e, ``make signoff`` resumed from the files in
-place, so route8 is not one uninterrupted run. Three flow changes against
+place. The ECO's detailed route then left 2,397 violations, and the run was
+stopped there: route8 has no sign-off result. Three flow changes against
 route7 led to it.
 
 Register names in synthesis. Sign-off's register comparison with the RTL
@@ -93,3 +94,23 @@ The retry for such pins took the escapes out of the name, and the database
 holds the escaped name, so it found no instance. It now looks up the name as
 printed first (commit cedf00e). In the resumed run the shift step gave the
 same figures, and the retry routed that pin's net again.
+
+The detailed route of the changed nets then did not converge. It went from
+9,629 violations to 2,397 in four iterations and stayed at 2,397 for the
+rest, and the step went on with them:
+
+::
+
+   1166 Short    929 Lef58EolKeepOut    145 Metal Spacing
+    107 Lef58SpacingEndOfLine    29 Lef58CutSpacingTable    21 Cut Short
+
+Most lie in the middle of the core's west half: 1,580 of them in x 50 to
+125 µm and y 50 to 100 µm. route7's ECO steps routed 1,822 and 451 nets
+again with no violation left; route8's routed 2,331 and 375, on a block
+whose global routes needed their overflow iterations. The
+shift step's hold buffers are now BUF cells, where route7's were the barred
+HB4xp67 delay cells. Which of these stops the router was not established.
+The run was stopped in the first slew round, since a layout with these
+violations cannot pass sign-off, so route8 has no views and no sign-off run.
+A route of every signal net again from the kept guides, or fewer wires kept
+around the changed cells, is the next step.

@@ -26,8 +26,8 @@ The design is **not signed off**. The last whole sign-off run is that of
 run `route7` (flow of commit e0a8cd0): SIGNOFF OPEN, 26 checks passed, and
 `rtl` and `electrical` open. The table gives its figures.
 
-The causes of both open items were found afterwards and are fixed in the
-flow (commits eaf2ea6 to cedf00e, `runs/route8.rst`):
+The causes of both open items were found afterwards, and the flow now
+addresses them (commits eaf2ea6 to cedf00e, `runs/route8.rst`):
 
 - `rtl`: synthesis kept the capture descriptors as a memory, dropped the
   always-one stride bit 0 lane and gave the bits above it the names of the
@@ -38,21 +38,23 @@ flow (commits eaf2ea6 to cedf00e, `runs/route8.rst`):
 - `electrical`: the ECO steps did not bar the delay cells that the rest of
   the flow bars, and used HB1xp67 as long-wire buffers. They now set the
   flow's dont_use list, and the slew step repeats until a round changes no
-  cell.
+  cell. No layout shows the result yet.
 
-Run `route8` rebuilds the block with these changes from a clean checkout.
-Its base flow reached a routed block with no violation; the ECO, the views
-and the sign-off run were still running when these figures were written,
-so route8 has no sign-off result here yet, and `signoff/pending` lists only
-the item that no flow change addresses. The run table and records are in
-`runs/`.
+Run `route8` rebuilt the block with these changes from a clean checkout.
+Its base flow reached a routed block with no violation, but the ECO's
+detailed route of the changed nets stopped improving at 2,397 violations,
+and the run was stopped there. route8 therefore has no views and no
+sign-off result, and the changes above have not yet been signed off on a
+layout. `signoff/pending` keeps `electrical` with route7's figure and the
+controller runts; `rtl` left it, since sign-off's own check passes on the
+new synthesised netlist. The run table and records are in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN, 26 passed, rtl and electrical open | route7 after the slew step, whole run | open |
 | Setup, every mode, SS | no negative slack | +0.47 ps (func and capture) | route7, sign-off | closed |
 | Hold, every mode and corner | no negative slack | +3.4 ps (shift, FF) | route7, sign-off | closed |
-| Slew, capacitance, fanout | Liberty and SDC limits | 2 pins over 320 ps at SS, worst 416 ps (10 pins, 497 ps, before the slew step) | route7, sign-off | open; cause fixed in the flow, route8 not yet signed off |
+| Slew, capacitance, fanout | Liberty and SDC limits | 2 pins over 320 ps at SS, worst 416 ps (10 pins, 497 ps, before the slew step) | route7, sign-off | open; cause fixed in the flow, not yet signed off on a layout |
 | Register comparison with the RTL | every register | 83 of 12,837 differ or unmatched (route7); every item passes on the synthesised netlist of commit eaf2ea6 | route7, sign-off `rtl`; `--only rtl` on that netlist | open until a layout is signed off |
 | Skew per domain and mode | at most 80 ps | 66.2 ps worst (clk_est, func, SS), 24 of 24 rows | route7, `scripts/clock_report.sh` on sign-off's SPEF | closed |
 | Insertion delay per domain and mode | at most 350 ps | 304.8 ps worst (clk_est, shift, SS) | route7, same | closed |
@@ -97,7 +99,7 @@ The items below are open. Each sign-off miss also stands in
   rest of the flow bars, as 15 long-wire buffers, and HB4xp67 as 222 hold
   buffers. Every ECO step now sets the flow's dont_use list, and the slew
   step repeats on the parasitics of the round before until a round changes
-  no cell. route8 has not yet been signed off with this.
+  no cell. route8, built with this, stopped before sign-off (below).
 - **rtl.** route7 fails sign-off's register comparison on 83 registers. The
   cause is in synthesis (see Status); with the fix, every item of the check
   passes on the synthesised netlist alone (`signoff run --only rtl` on a
@@ -110,9 +112,15 @@ The items below are open. Each sign-off miss also stands in
   160 test_mode changes at SS). The specification has test_mode change only
   with the clocks low. A glitch-free mode multiplexer needs an RTL change
   after freeze, which has not been made.
-- **record.** route8's netlist and routes differ from route7's (its global
-  routes are 6.6% longer), so its sign-off run is expected to move the
-  recorded figures; a run with `--record` then renews `runs/signoff.csv`.
+- **ECO route in route8.** The ECO's detailed route of the changed nets
+  (2,331 after the shift step, 375 after the functional step) left 2,397
+  violations (1,166 shorts, 929 end-of-line keep-outs), most in the middle
+  of the core's west half, and did not improve after its fourth iteration.
+  The cause was not established. Routing every signal net again from the
+  kept guides, or keeping fewer wires around the changed cells, has not
+  been tried.
+- **record.** A netlist and routes that differ from route7's move the
+  recorded figures, so the next sign-off needs a run with `--record`.
 - The positive gain saturation in `rls_lane` is a surviving mutant that no
   stimulus can reach: the largest gain is 8,388,093, below the saturation
   value 8,388,607, for every one of the 32,768 reciprocal mantissas
@@ -124,7 +132,8 @@ The items below are open. Each sign-off miss also stands in
   touches a macro is an estimate.
 - No release is marked. The design is not signed off, and no single
   `make signoff` has run through on one commit: route8 was started at
-  8250922 and resumed at cedf00e after the ECO's pin retry was fixed.
+  8250922, resumed at cedf00e after the ECO's pin retry was fixed, and
+  stopped at its ECO route.
 
 ## Layout of the repository
 
