@@ -123,8 +123,9 @@ test-checks-routed:
 # -----------------------------------------------------------------------------
 # The ECO is a variant of its own. It repairs shift-mode hold, then buffers
 # the output ports and repairs the functional mode, both on parasitics
-# extracted from the routed block. Every wire that the edits did not touch
-# stays, and the functional step routes the changed nets of both steps. A
+# extracted from the routed block. The functional step routes every signal
+# net again from its kept guides (clock wires stay): on route8, routing only
+# the changed nets left 2,397 violations, and routing all signal nets none. A
 # last step repairs slew and timing again on parasitics extracted from the
 # ECO's own routes. The flow's final report and GDS then run on the result.
 BASE_RESULTS    = $(FLOW_WORK)/results/asap7/astilbe_tical/base
@@ -149,7 +150,8 @@ $(RESULTS)/eco_shift.odb: $(RESULTS)/eco_base.spef flow/eco_shift.tcl constraint
 
 $(RESULTS)/eco_route.odb: $(RESULTS)/eco_shift.odb flow/eco_route.tcl constraints/func.sdc $(ECO_COMMON)
 	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_INPUT=$< ECO_SPEF=$(RESULTS)/eco_base.spef ECO_SDC=$(CURDIR)/constraints/func.sdc
+	  ECO_INPUT=$< ECO_SPEF=$(RESULTS)/eco_base.spef ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	  ECO_REROUTE_SIGNAL=1
 
 $(RESULTS)/eco_route.spef: $(RESULTS)/eco_route.odb flow/eco_extract.tcl
 	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_route \

@@ -153,6 +153,21 @@ proc eco_route_changed {changed detail} {
     return
   }
 
+  # ECO_REROUTE_SIGNAL = 1: every signal net loses its wires and the
+  # detailed router routes them all again from their kept guides; clock nets
+  # keep theirs. On route8, where routing only the changed nets left 2,397
+  # violations, this routed with none in 59 minutes (36 GB).
+  if {[info exists ::env(ECO_REROUTE_SIGNAL)] && $::env(ECO_REROUTE_SIGNAL) == 1} {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    utl::info FLW 956 "every signal net routed again ($destroyed had wires)"
+  }
+
   # A pin whose neighbour changed can lose its access points while its net
   # keeps the old wire (DRT-1231). Such nets lose their wires too, and the
   # detailed router runs again.

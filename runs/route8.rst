@@ -112,5 +112,11 @@ shift step's hold buffers are now BUF cells, where route7's were the barred
 HB4xp67 delay cells. Which of these stops the router was not established.
 The run was stopped in the first slew round, since a layout with these
 violations cannot pass sign-off, so route8 has no views and no sign-off run.
-A route of every signal net again from the kept guides, or fewer wires kept
-around the changed cells, is the next step.
+
+A trial then ran the functional step again on the same shift-step database
+with every signal net's wires destroyed after global routing, so that the
+detailed router routed them all from their kept guides (clock wires kept).
+It went from 31,104 violations through 2,945, 1,577, 28 and 1 to none, in
+59 minutes at 36 GB. The functional step now does this by default
+(``ECO_REROUTE_SIGNAL=1`` in the Makefile). The slew rounds, views and
+sign-off on that database were not run in this session.

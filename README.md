@@ -116,9 +116,10 @@ The items below are open. Each sign-off miss also stands in
   (2,331 after the shift step, 375 after the functional step) left 2,397
   violations (1,166 shorts, 929 end-of-line keep-outs), most in the middle
   of the core's west half, and did not improve after its fourth iteration.
-  The cause was not established. Routing every signal net again from the
-  kept guides, or keeping fewer wires around the changed cells, has not
-  been tried.
+  The cause was not established. A trial that routed every signal net again
+  from the kept guides ended with no violation (59 minutes, 36 GB), and the
+  functional ECO step now does so; the slew rounds and sign-off on that
+  database were not run.
 - **record.** A netlist and routes that differ from route7's move the
   recorded figures, so the next sign-off needs a run with `--record`.
 - The positive gain saturation in `rls_lane` is a surviving mutant that no
