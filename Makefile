@@ -245,6 +245,8 @@ check-views:
 # -----------------------------------------------------------------------------
 FINAL_ODB      = $(RESULTS)/6_final.odb
 SIGNOFF_CORES ?= 8
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 
 SIGNOFF_SPEF   = build/signoff/astilbe_tical/parasitics
 CHECK_JOBS    ?= 4
@@ -258,7 +260,7 @@ PROJECT_CHECKS = check-clocks check-slvt check-final-floorplan check-final-scan 
 # bad-input tests follow, because those reuse the checks' own work folders.
 # The target fails if sign-off or any of them failed.
 signoff: views
-	$(SIGNOFF_RUN) signoff/astilbe_tical.toml -j $(SIGNOFF_CORES); echo $$? > build/signoff_status
+	$(SIGNOFF_RUN) signoff/astilbe_tical.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > build/signoff_status
 	$(MAKE) --output-sync=target -k -j $(CHECK_JOBS) project-checks; echo $$? > build/checks_status
 	$(MAKE) test-checks-routed; echo $$? >> build/checks_status
 	@echo "sign-off status $$(cat build/signoff_status), project checks status" $$(cat build/checks_status)
