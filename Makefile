@@ -158,20 +158,28 @@ $(RESULTS)/eco_route.spef: $(RESULTS)/eco_route.odb flow/eco_extract.tcl
 	  ECO_INPUT=$< ECO_SPEF=$@
 
 # Slew rounds repeat, each on parasitics extracted from the one before,
-# until a round changes no cell. A fourth round that still changes cells
-# stops the flow, since the rounds do not then converge.
+# until a round changes no cell. A round first repairs shift-mode hold on
+# those parasitics, then slew and functional timing, and routes both. A
+# fourth round that still changes cells stops the flow, since the rounds do
+# not then converge.
 ECO_SLEW_ROUNDS = 4
 
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/eco_route.spef flow/eco_slew.tcl flow/eco_extract.tcl constraints/func.sdc $(ECO_COMMON)
-	rm -f $(RESULTS)/eco_slew_*
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/eco_route.spef flow/eco_slew.tcl flow/eco_far_loads.tcl flow/eco_hold.tcl \
+                         flow/eco_extract.tcl constraints/func.sdc constraints/shift.sdc $(ECO_COMMON)
+	rm -f $(RESULTS)/eco_slew_* $(RESULTS)/eco_hold_*
 	input=$(RESULTS)/eco_route.odb; spef=$<; \
 	for round in $$(seq 1 $(ECO_SLEW_ROUNDS)); do \
+	  $(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold_$$round \
+	    ECO_INPUT=$$input ECO_SPEF=$$spef ECO_SDC=$(CURDIR)/constraints/shift.sdc \
+	    ECO_OUTPUT=$(RESULTS)/eco_hold_$$round.odb ECO_CHANGES=$(RESULTS)/eco_hold_$$round.changes || exit 1; \
+	  held=$$(cat $(RESULTS)/eco_hold_$$round.changes) || exit 1; \
 	  $(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew_$$round \
-	    ECO_INPUT=$$input ECO_SPEF=$$spef ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	    ECO_INPUT=$(RESULTS)/eco_hold_$$round.odb ECO_SPEF=$$spef ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	    ECO_PRIOR_CHANGES=$$held \
 	    ECO_OUTPUT=$(RESULTS)/eco_slew_$$round.odb ECO_CHANGES=$(RESULTS)/eco_slew_$$round.changes || exit 1; \
 	  input=$(RESULTS)/eco_slew_$$round.odb; \
 	  changes=$$(cat $(RESULTS)/eco_slew_$$round.changes) || exit 1; \
-	  echo "slew round $$round changed $$changes cells"; \
+	  echo "slew round $$round changed $$changes cells ($$held for shift-mode hold)"; \
 	  if [ "$$changes" = 0 ]; then cp $$input $@; exit 0; fi; \
 	  spef=$(RESULTS)/eco_slew_$$round.spef; \
 	  $(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_slew_$$round \
