@@ -50,30 +50,30 @@ domains do. The insertion delays below run from the source pin to every
 register and SRAM clock pin of the domain. They are late arrivals with the 5%
 derate, from an ideal edge at a BUFx4_ASAP7_75t_R that drives the pin, and the
 chip balances its own tree against them. The figures are those of the
-project's clock report on sign-off's parasitics of run route7 after its
-first ECO step. The other figures of these notes come from run route6 after
-its ECO unless a table names route7.
+project's clock report on sign-off's parasitics of run route9, the release
+build. The other figures of these notes come from run route6 after its ECO
+unless a table names route7 or route9.
 
 ========  =======  ========  ==============  ==============
 Domain    Mode     Pin       SS (ps)         FF (ps)
 ========  =======  ========  ==============  ==============
-clk_smp   func     clk_smp   216.4 to 264.0  136.3 to 165.4
-clk_smp   shift    scan_clk  257.9 to 289.5  162.3 to 199.5
-clk_smp   capture  clk_smp   257.1 to 288.7  160.5 to 189.6
-clk_est   func     clk_est   220.0 to 286.7  138.6 to 178.4
-clk_est   shift    scan_clk  271.0 to 304.7  177.5 to 210.0
-clk_est   capture  clk_est   259.7 to 293.4  161.4 to 193.9
-clk_cfg   func     clk_cfg   233.1 to 282.8  149.5 to 197.0
-clk_cfg   shift    scan_clk  209.1 to 258.8  139.2 to 186.7
-clk_cfg   capture  scan_clk  209.1 to 258.8  139.2 to 186.7
-clk_fec   func     clk_fec   179.7 to 194.9  119.6 to 132.5
-clk_fec   shift    scan_clk  205.0 to 220.2  140.7 to 153.6
-clk_fec   capture  scan_clk  205.0 to 220.2  140.7 to 153.6
+clk_smp   func     clk_smp   226.7 to 268.5  142.8 to 183.2
+clk_smp   shift    scan_clk  263.5 to 305.3  163.5 to 213.4
+clk_smp   capture  clk_smp   265.1 to 310.3  163.5 to 208.0
+clk_est   func     clk_est   225.3 to 290.5  144.7 to 186.8
+clk_est   shift    scan_clk  269.2 to 314.3  177.3 to 219.4
+clk_est   capture  clk_est   267.0 to 312.1  168.3 to 210.4
+clk_cfg   func     clk_cfg   230.1 to 269.6  146.5 to 182.0
+clk_cfg   shift    scan_clk  207.9 to 247.5  137.8 to 173.3
+clk_cfg   capture  scan_clk  207.9 to 247.5  137.8 to 173.3
+clk_fec   func     clk_fec   189.4 to 200.8  125.6 to 136.0
+clk_fec   shift    scan_clk  202.6 to 214.0  137.7 to 148.2
+clk_fec   capture  scan_clk  202.6 to 214.0  137.7 to 148.2
 ========  =======  ========  ==============  ==============
 
 The specification limits the insertion delay to 350 ps and the spread to 80
-ps in every domain and mode. In route7 the insertion delay is at most
-304.7 ps and the spread at most 66.7 ps. The
+ps in every domain and mode. In route9 the insertion delay is at most
+314.3 ps and the spread at most 65.2 ps. The
 Liberty models of section 8 carry each clock pin's earliest and latest
 insertion delay as clock tree arcs, without the driver and the derate.
 

@@ -28,6 +28,7 @@ route6     3cc0c0b   sign-off timing  -4.2      -14.6      -14.3      0         
 route6eco  3cc0c0b   sign-off         +7.9      0          +3.2       0         0      108,538 placed cells
 route7     3cc0c0b   sign-off         +0.5      0          +3.4       0         0      106,349 placed cells
 route8     3cc0c0b   ECO route        +1.0      n/a        n/a        0         2,397  stopped, ECO route unconverged
+route9     3cc0c0b   sign-off         +2.2      0          -1.2       0         0      107,597 placed cells
 =========  ========  ===============  ========  =========  =========  ========  =====  ===========================
 
 Runs marked tree ran on the working tree while the units were being
@@ -37,7 +38,8 @@ the global routes (``runs/route2.rst``). From route3 on, a run that reached
 sign-off gives sign-off's figures. Hold WNS is then the worst of every mode
 and corner (shift at FF in route3 and route6), and TNS is the setup total.
 route8's WNS is the flow's after the repair that follows global routing,
-and its DRC figure is that of the ECO's detailed route. route4 to route6 start
+and its DRC figure is that of the ECO's detailed route. route9 is the release
+build of commit 8b6bb00, one ``make signoff`` from a clean checkout. route4 to route6 start
 from the route3 placement and differ from it in
 their clock hooks, the repair after global routing and the ECO. The flow
 settings of each run are those of the commit named in its record.
@@ -56,5 +58,7 @@ Records
 .. include:: route7.rst
 
 .. include:: route8.rst
+
+.. include:: route9.rst
 
 .. include:: checks.rst
