@@ -50,30 +50,30 @@ domains do. The insertion delays below run from the source pin to every
 register and SRAM clock pin of the domain. They are late arrivals with the 5%
 derate, from an ideal edge at a BUFx4_ASAP7_75t_R that drives the pin, and the
 chip balances its own tree against them. The figures are those of the
-project's clock report on sign-off's parasitics of run route9, the release
-build. The other figures of these notes come from run route6 after its ECO
-unless a table names route7 or route9.
+project's clock report on sign-off's parasitics of run route10, the
+signed-off layout. The other figures of these notes come from run route6
+after its ECO unless a table names route7, route9 or route10.
 
 ========  =======  ========  ==============  ==============
 Domain    Mode     Pin       SS (ps)         FF (ps)
 ========  =======  ========  ==============  ==============
-clk_smp   func     clk_smp   226.7 to 268.5  142.8 to 183.2
-clk_smp   shift    scan_clk  263.5 to 305.3  163.5 to 213.4
-clk_smp   capture  clk_smp   265.1 to 310.3  163.5 to 208.0
-clk_est   func     clk_est   225.3 to 290.5  144.7 to 186.8
-clk_est   shift    scan_clk  269.2 to 314.3  177.3 to 219.4
-clk_est   capture  clk_est   267.0 to 312.1  168.3 to 210.4
-clk_cfg   func     clk_cfg   230.1 to 269.6  146.5 to 182.0
-clk_cfg   shift    scan_clk  207.9 to 247.5  137.8 to 173.3
-clk_cfg   capture  scan_clk  207.9 to 247.5  137.8 to 173.3
-clk_fec   func     clk_fec   189.4 to 200.8  125.6 to 136.0
-clk_fec   shift    scan_clk  202.6 to 214.0  137.7 to 148.2
-clk_fec   capture  scan_clk  202.6 to 214.0  137.7 to 148.2
+clk_smp   func     clk_smp   224.4 to 266.2  141.5 to 181.9
+clk_smp   shift    scan_clk  261.2 to 303.0  163.5 to 212.0
+clk_smp   capture  clk_smp   265.1 to 308.0  163.5 to 206.6
+clk_est   func     clk_est   222.9 to 290.6  143.3 to 185.4
+clk_est   shift    scan_clk  266.8 to 311.8  175.9 to 218.0
+clk_est   capture  clk_est   264.7 to 309.7  166.9 to 209.0
+clk_cfg   func     clk_cfg   227.7 to 267.2  145.2 to 180.6
+clk_cfg   shift    scan_clk  205.4 to 245.0  136.4 to 171.9
+clk_cfg   capture  scan_clk  205.4 to 245.0  136.4 to 171.9
+clk_fec   func     clk_fec   187.1 to 198.6  124.3 to 134.7
+clk_fec   shift    scan_clk  200.3 to 211.7  136.4 to 146.8
+clk_fec   capture  scan_clk  200.3 to 211.7  136.4 to 146.8
 ========  =======  ========  ==============  ==============
 
 The specification limits the insertion delay to 350 ps and the spread to 80
-ps in every domain and mode. In route9 the insertion delay is at most
-314.3 ps and the spread at most 65.2 ps. The
+ps in every domain and mode. In route10 the insertion delay is at most
+311.8 ps and the spread at most 67.7 ps. The
 Liberty models of section 8 carry each clock pin's earliest and latest
 insertion delay as clock tree arcs, without the driver and the derate.
 

@@ -29,6 +29,7 @@ route6eco  3cc0c0b   sign-off         +7.9      0          +3.2       0         
 route7     3cc0c0b   sign-off         +0.5      0          +3.4       0         0      106,349 placed cells
 route8     3cc0c0b   ECO route        +1.0      n/a        n/a        0         2,397  stopped, ECO route unconverged
 route9     3cc0c0b   sign-off         +2.2      0          -1.2       0         0      107,597 placed cells
+route10    3cc0c0b   sign-off         +2.1      0          +5.1       0         0      107,623 placed cells, PASS
 =========  ========  ===============  ========  =========  =========  ========  =====  ===========================
 
 Runs marked tree ran on the working tree while the units were being
@@ -39,7 +40,9 @@ sign-off gives sign-off's figures. Hold WNS is then the worst of every mode
 and corner (shift at FF in route3 and route6), and TNS is the setup total.
 route8's WNS is the flow's after the repair that follows global routing,
 and its DRC figure is that of the ECO's detailed route. route9 is the release
-build of commit 8b6bb00, one ``make signoff`` from a clean checkout. route4 to route6 start
+build of commit 8b6bb00, one ``make signoff`` from a clean checkout;
+route10 resumes it from its routed ECO database with the slew rounds of
+commit e029095. route4 to route6 start
 from the route3 placement and differ from it in
 their clock hooks, the repair after global routing and the ECO. The flow
 settings of each run are those of the commit named in its record.
@@ -60,5 +63,7 @@ Records
 .. include:: route8.rst
 
 .. include:: route9.rst
+
+.. include:: route10.rst
 
 .. include:: checks.rst
