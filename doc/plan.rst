@@ -561,3 +561,14 @@ each clock controller (exactly two functional-period pulses per capture and no
 runt pulse at either mode change), the skew and insertion-delay script in every
 mode and corner, the SLVT count, and the placed instance count. A script in CI
 holds the placed design to the floorplan and scan targets.
+
+In run route10, the signed-off layout, the netlist simulation of the routed
+controllers (``scripts/occ_netlist_sim.sh``, with delays from sign-off's SS
+and FF parasitics) gives exactly two pulses one functional period apart in
+240 of 240 captures at each corner and no runt at any scan_en change. It
+fails at the test_mode changes, which it makes with scan_clk and the
+functional clocks at random phases: a functional clock that is high when
+test_mode changes is cut short or starts late at the AO22 mode multiplexer,
+in 59 of 160 test_mode changes at SS and 62 at FF. Clean test_mode changes
+at any phase need a glitch-free mode multiplexer, an RTL change that has not
+been made; this item is open.

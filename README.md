@@ -13,7 +13,7 @@ five clocks and three modes (func, shift, capture).
 
 ![Placement by unit and routed wires](runs/astilbe_tical_units.png)
 
-The picture shows run `route9`, the release build, after its ECO: the
+The picture shows run `route10`, the signed-off layout: the
 placement coloured by unit beside the signal and clock wires. The estimator
 macros form the north row, the four capture buffers sit at the west end of
 the middle, and the sample path runs west to east below them. Logic that
