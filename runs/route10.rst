@@ -68,3 +68,45 @@ at the test_mode changes: 27 of 80 func-to-shift and 32 of 80
 shift-to-func changes at SS, 28 and 34 at FF. The OCC simulation of
 ``rtl/occ.sv``, the four-state reset simulation, the floorplan check and
 the bad-input tests passed.
+
+The clock report on sign-off's parasitics (``scripts/clock_report.sh``, summary):
+
+::
+
+   mode     corner domain    sinks  insert_ps  skew_ps  verdict
+   func     slow  clk_smp    5145      266.2     41.8  PASS
+   func     slow  clk_est    5324      290.6     67.7  PASS
+   func     slow  clk_cfg    1041      267.2     39.5  PASS
+   func     slow  clk_fec     528      198.6     11.4  PASS
+   shift    slow  clk_smp    5145      303.0     41.8  PASS
+   shift    slow  clk_est    5324      311.8     45.1  PASS
+   shift    slow  clk_cfg    1041      245.0     39.5  PASS
+   shift    slow  clk_fec     528      211.7     11.4  PASS
+   capture  slow  clk_smp    5145      308.0     42.9  PASS
+   capture  slow  clk_est    5324      309.7     45.1  PASS
+   capture  slow  clk_cfg    1041      245.0     39.5  PASS
+   capture  slow  clk_fec     528      211.7     11.4  PASS
+   func     fast  clk_smp    5145      181.9     40.4  PASS
+   func     fast  clk_est    5324      185.4     42.1  PASS
+   func     fast  clk_cfg    1041      180.6     35.5  PASS
+   func     fast  clk_fec     528      134.7     10.4  PASS
+   shift    fast  clk_smp    5145      212.0     48.5  PASS
+   shift    fast  clk_est    5324      218.0     42.1  PASS
+   shift    fast  clk_cfg    1041      171.9     35.5  PASS
+   shift    fast  clk_fec     528      146.8     10.4  PASS
+   capture  fast  clk_smp    5145      206.6     43.1  PASS
+   capture  fast  clk_est    5324      209.0     42.1  PASS
+   capture  fast  clk_cfg    1041      171.9     35.5  PASS
+   capture  fast  clk_fec     528      146.8     10.4  PASS
+
+The worst setup and hold endpoints of sign-off (func at SS, shift at FF):
+
+::
+
+   mode   corner  check  slack (ns)  endpoint  <-  startpoint
+   func   SS      setup     0.0021  u_rls_est.g_lane[0].u_lane.ri_q[15]$_DFFE_PP_/D  <-  _181797_/QN
+   func   SS      setup     0.0066  u_rls_est.g_lane[0].u_lane.rq_q[4]$_DFFE_PP_/D  <-  _181797_/QN
+   func   SS      setup     0.0088  u_rls_est.g_lane[0].u_lane.dq_q[7]$_DFFE_PP_/D  <-  _181797_/QN
+   shift  FF      hold      0.0051  u_capture.g_field[7].u_field.sym_addr[6]$_DFFE_PP_/D  <-  u_axi_cfg.u_regs.field_q[31][6]$_SDFFCE_PN0P_/QN
+   shift  FF      hold      0.0055  u_capture.g_field[4].u_field.sym_addr[7]$_DFFE_PP_/D  <-  u_axi_cfg.u_regs.field_q[19][7]$_SDFFCE_PN0P_/QN
+   shift  FF      hold      0.0056  u_capture.g_field[5].u_field.sym_addr[0]$_DFFE_PP_/D  <-  u_axi_cfg.u_regs.field_q[23][0]$_SDFFCE_PN0P_/QN
