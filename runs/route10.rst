@@ -69,6 +69,10 @@ shift-to-func changes at SS, 28 and 34 at FF. The OCC simulation of
 ``rtl/occ.sv``, the four-state reset simulation, the floorplan check and
 the bad-input tests passed.
 
+``signoff run --release`` on the same database then applied the release
+bars, under which an open item fails, and ended with SIGNOFF PASS: 29
+checks passed, among them ``record`` with its 19 figures.
+
 The clock report on sign-off's parasitics (``scripts/clock_report.sh``, summary):
 
 ::
