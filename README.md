@@ -79,7 +79,9 @@ failed; electrical open), and `signoff run --release` on route9's database
 gave SIGNOFF FAIL: 27 passed; failed: slack, electrical. The signed-off
 layout of route10 comes from the later commit e029095 and has not been
 built from a clean checkout; a release of it needs one `make signoff` from
-a clean checkout of its commit. `signoff run --release` on route10's database gave SIGNOFF PASS: 29 passed, with record's 19 figures within their bars of route10's own record.
+a clean checkout of its commit. `signoff run --release` on route10's
+database gave SIGNOFF PASS: 29 passed. Its `record` check compares with
+`runs/signoff.csv`, which route10's own sign-off wrote.
 
 ## RTL Freeze
 
