@@ -117,6 +117,7 @@ test-checks-routed:
 	$(CLEAN_MAKE) bash tests/checks/clock_report.sh $(FINAL_ODB) $(BASE_RESULTS)/6_final.spef
 	$(CLEAN_MAKE) bash tests/checks/floorplan.sh $(BASE_RESULTS) $(FINAL_ODB)
 	$(CLEAN_MAKE) bash tests/checks/scan_shift.sh --simulate $(FINAL_ODB)
+	$(CLEAN_MAKE) bash tests/checks/occ_netlist.sh $(FINAL_ODB) $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef
 
 # -----------------------------------------------------------------------------
 # ECO on the routed block

@@ -12,6 +12,22 @@ source constraints/common.sdc
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The mode switch of each root holds these values once test_mode has been
+# steady for 10 ns with the clocks running, which the controller testbench
+# asserts. The functional arm is then closed and the test arm open.
+set_case_analysis 0 [get_pins u_occ_smp.u_func_latch/Q]
+set_case_analysis 0 [get_pins u_occ_est.u_func_latch/Q]
+set_case_analysis 0 [get_pins u_tmux_cfg.u_func_latch/Q]
+set_case_analysis 0 [get_pins u_tmux_fec.u_func_latch/Q]
+set_case_analysis 1 [get_pins u_occ_smp.u_test_and/Y]
+set_case_analysis 1 [get_pins u_occ_est.u_test_and/Y]
+set_case_analysis 1 [get_pins u_tmux_cfg.u_test_and/Y]
+set_case_analysis 1 [get_pins u_tmux_fec.u_test_and/Y]
+set_case_analysis 1 [get_pins u_occ_smp.u_test_latch/Q]
+set_case_analysis 1 [get_pins u_occ_est.u_test_latch/Q]
+set_case_analysis 1 [get_pins u_tmux_cfg.u_test_latch/Q]
+set_case_analysis 1 [get_pins u_tmux_fec.u_test_latch/Q]
+
 source /opt/signoff/sdc.tcl
 
 # -----------------------------------------------------------------------------

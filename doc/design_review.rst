@@ -151,3 +151,85 @@ They are listed in the same way.
      - After a time-out the bridge keeps its request up and issues no new one until the old acknowledge has returned, answering bridge accesses with SLVERR meanwhile (STATUS.BRIDGE_STALE). rst_cfg_n, synchronised into clk_est, clears the clk_est side of the bridge.
      - 13, Interface 4.2
      - +test=axi with clk_est stopped and restarted, and +test=reset_cfg
+
+Mode Switch Review
+==================
+
+The mode switch that replaced the AO22 multiplexer on test_mode (Astilbe-TICAL
+Specification, section 12.1) was reviewed from the specification and the
+design before its tests and layout. Each mode change was worked through at
+random clock phases, with scan_clk stopped and running, from random power-up
+states, with a reset during the change and with the delays that the clock tree
+hooks add, partly in a throwaway simulation with the kit's cell models. The
+findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 150 6 165 14 41
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Specified in
+     - Covered by
+   * - M1
+     - The clk_cfg balancing buffers sat in front of u_tmux_cfg.u_mode_mux/B2 alone, so the functional latch opened before B2 fell. Once the delay exceeds the latch's clock-to-output time, the enable changes while B2 is high, which gave a 30 ps runt at test exit in simulation with a 60 ps delay.
+     - high
+     - The balancing delay takes every load of the raw clk_cfg net, so the latch and the control flops see the clock of the functional arm.
+     - 5, Tree Construction step 6
+     - the routed controllers' simulation, which now holds u_tmux_cfg and u_tmux_fec
+   * - M2
+     - The test arm opens only after three edges of the functional clock, and the scan shift simulation held the functional clocks low, so a root passed scan_clk only from a lucky power-up state (1 in 256 for all four).
+     - high
+     - The functional clocks must run for 10 ns after each test_mode change, and the scan shift testbench runs them for 20 ns at entry and then stops them.
+     - 12.2, Interface Test
+     - scan shift simulation, every chain
+   * - M3
+     - No timing check compares the enables with the clocks at u_mode_mux, because OpenSTA infers no clock gating check inside an AO22, and the latch checks refer to the latch's own clock pin. A latch clock that leads B2 would pass sign-off unseen.
+     - medium
+     - Not fixed in the constraints. The routed controllers' simulation uses sign-off's SS and FF delays of every cell and wire of the four switches and fails on such a runt. A data check from B2 to B1 is not added to the sign-off constraints.
+     - 12.4
+     - the routed controllers' simulation at SS and FF
+   * - M4
+     - The constraints set only test_mode and scan_en, so in shift and capture each root carried its functional clock beside the test clock, and in func the capture path reached the root.
+     - high
+     - The three mode constraints hold u_func_latch/Q, u_test_and/Y and u_test_latch/Q of every root at the values that the switch settles to, each with its reason.
+     - 12.2
+     - the controller testbench's assertions of those values, and sign-off timing in each mode
+   * - M5
+     - The tester conditions of the integration notes still allowed a test_mode change at any time with the clocks stopped.
+     - medium
+     - The notes list the conditions of the specification, with the clock requirement and the scan_clk idle level.
+     - 12.2, Interface Test
+     - the top-level bench's scan_capture run, which meets them
+   * - M6
+     - The 10 ns after a test_mode change hold only at the specified periods, and a slower clk_cfg or clk_fec would not settle.
+     - low
+     - The window is derived from three clk_cfg periods at the specified 2 ns. The clocks are specified at their periods, so no change.
+     - 12.2
+     - controller testbench at 2000 and 1111 ps
+   * - M7
+     - The test latch holds its power-up value while its test clock is high, so a test multiplexer powered up with scan_clk high can hold its root high.
+     - low
+     - scan_clk is low outside test mode, and the settling statement says so.
+     - 12.1, 12.2
+     - none, a tester condition
+   * - M8
+     - The top-level bench lowers scan_en together with test_mode at test exit, where the conditions ask for scan_en high at the change.
+     - low
+     - No change. With test_mode low the capture control stays armed, so no capture pulse follows, and the bench's functional edge counts still balance (two more after entry, two fewer after exit).
+     - 12.2
+     - +test=scan_capture
+   * - M9
+     - A reset asserted right after test exit loses two clk_cfg edges of its handshake, which cuts the rst_est_n margin from 4.25 ns to 0.25 ns.
+     - low
+     - A port reset is asserted no earlier than 10 ns after test exit.
+     - 12.2, Interface Test
+     - none, a tester condition
+   * - M10
+     - The tree hook also delays u_test_latch behind A2, which is safe only while scan_clk is low around the change.
+     - low
+     - No change. The latch must sit at the tree's mean for the skew limit, and its enable changes only inside the scan_clk-low window.
+     - 5, Tree Construction step 7
+     - the routed controllers' simulation

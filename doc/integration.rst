@@ -116,10 +116,20 @@ test_mode is low. The tester must meet the conditions below, which the clock
 controllers need for clean mode changes (Astilbe-TICAL Specification,
 section 12.2).
 
-* test_mode changes only at test entry and exit.
+* scan_clk is low for at least 1 ns after power-up, before functional use.
+* scan_en is high whenever test_mode changes.
+* scan_clk is low from 1 ns before until 10 ns after every test_mode change.
+* clk_smp, clk_est, clk_cfg and clk_fec run for at least 10 ns after every
+  test_mode change. They may run at any phase, unrelated to the tester.
+* test_mode holds each value for at least 10 ns.
+* A port reset is asserted no earlier than 10 ns after test exit.
 * scan_en changes only while scan_clk is low.
 * scan_en stays low for at least 10 ns after it falls, so that both capture
   pulses of each controller have passed before shift resumes.
+
+Each domain passes two more functional pulses after test entry and misses the
+first two after test exit, because the mode switch of its root hands over
+between whole pulses of both clocks.
 
 Port Timing
 ===========

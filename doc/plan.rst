@@ -397,8 +397,8 @@ Tree       200 ps  root to every sink of the domain
 Total      350 ps  equal to the limit
 =========  ======  ===========================================================
 
-The root cells are built from the fewest and fastest cells (one clock gate and
-a two-level multiplexer). Their delays are given in section 12.3, and the
+The root cells are built from the fewest and fastest cells (one clock gate, a
+shift multiplexer and a mode switch whose latches sit off the clock path). Their delays are given in section 12.3, and the
 capture path of a controller meets the 100 ps only when clock tree synthesis
 puts a single buffer directly at its output. A trunk on M6 or M7 (about 12 Ω and 0.17 fF per µm
 in the flow's extraction) has an RC delay near 10 ps per 100 µm, which leaves
@@ -450,10 +450,13 @@ the plan's positions, because every domain spans the core from west to east.
    clk_est's, because scan_clk reaches both controllers at the same time and
    the two controllers then show the same offsets between their modes.
 6. clk_cfg is delayed ahead of its test multiplexer until its mean arrival
-   equals clk_smp's, so that the scan_clk path does not carry the delay.
-7. The controller's control flops stay on the raw clock. They are delayed to
-   the tree's mean arrival plus half the larger of the capture and shift
-   offsets, so that they fall within the skew limit in all three modes.
+   equals clk_smp's, so that the scan_clk path does not carry the delay. The
+   whole raw clock of the test multiplexer is delayed, so that its mode
+   switch latch sees the clock of the functional arm.
+7. The flops and latches of each controller and test multiplexer stay on the
+   raw clock. They are delayed to the tree's mean arrival plus half the
+   larger of the capture and shift offsets, so that they fall within the
+   skew limit in all three modes.
 
 The trees are built to leave at least 10 ps of skew and 30 ps of insertion
 delay below the specification's limits of 80 ps and 350 ps after routing, in
@@ -562,13 +565,14 @@ runt pulse at either mode change), the skew and insertion-delay script in every
 mode and corner, the SLVT count, and the placed instance count. A script in CI
 holds the placed design to the floorplan and scan targets.
 
-In run route10, the signed-off layout, the netlist simulation of the routed
-controllers (``scripts/occ_netlist_sim.sh``, with delays from sign-off's SS
-and FF parasitics) gives exactly two pulses one functional period apart in
-240 of 240 captures at each corner and no runt at any scan_en change. It
-fails at the test_mode changes, which it makes with scan_clk and the
-functional clocks at random phases: a functional clock that is high when
-test_mode changes is cut short or starts late at the AO22 mode multiplexer,
-in 59 of 160 test_mode changes at SS and 62 at FF. Clean test_mode changes
-at any phase need a glitch-free mode multiplexer, an RTL change that has not
-been made; this item is open.
+In run route10, the netlist simulation of the routed controllers
+(``scripts/occ_netlist_sim.sh``, with delays from sign-off's SS and FF
+parasitics) gave exactly two pulses one functional period apart in 240 of 240
+captures at each corner and no runt at any scan_en change. It failed at the
+test_mode changes, which it makes with scan_clk and the functional clocks at
+random phases: a functional clock that was high when test_mode changed was cut
+short or started late at the AO22 mode multiplexer, in 59 of 160 test_mode
+changes at SS and 62 at FF. The mode switch of section 12.1 replaced that
+multiplexer in every controller and test multiplexer, and the simulation now
+covers the test multiplexers as well. Its result on the routed mode switch is
+given with the run that first built it.

@@ -175,20 +175,24 @@ set smp_registers [all_registers -clock [get_clocks clk_smp] -clock_pins]
 set cfg_registers [all_registers -clock [get_clocks clk_cfg] -clock_pins]
 set smp_mean      [cts_mean_arrival $smp_registers]
 
+set cfg_raw_loads [get_pins -of_objects [get_nets clk_cfg_trunk] -filter "direction == input"]
 cts_delay_until cts_cfg_delay \
-  [[$block findInst u_tmux_cfg.u_mode_mux] findITerm B2] [get_pins u_tmux_cfg.u_mode_mux/B2] \
+  [[$block findInst u_tmux_cfg.u_mode_mux] findITerm B2] $cfg_raw_loads \
   {expr {$smp_mean - [cts_mean_arrival $cfg_registers]}}
 
 # -----------------------------------------------------------------------------
-# OCC control flops between the modes
+# Selector control registers between the modes
 # -----------------------------------------------------------------------------
-# The OCC's own flops stay on the raw clock in every mode, right behind the
-# port buffer, while the tree behind the mode mux arrives later, and later
-# still in capture (through the gate and the shift mux) and in shift (through
-# the scan_clk trunk). The flops are delayed to the functional tree's mean
-# plus half the larger test-mode offset. The func SDC shows the capture path
-# at the mode mux, because the shift mux passes the gate there.
-foreach {occ clock} {u_occ_smp clk_smp u_occ_est clk_est} {
+# The flops and latches of each OCC and test mux stay on the raw clock in every
+# mode, right behind the port buffer, while the tree behind the mode mux
+# arrives later, and later still in capture (through the gate and the shift
+# mux) and in shift (through the scan_clk trunk). They are delayed to the
+# functional tree's mean plus half the larger test-mode offset. The func SDC
+# shows the capture path at the mode mux, because the shift mux passes the
+# gate there. A test mux has one test-mode offset, that of scan_clk. The mode
+# switch latch then opens up to about 300 ps after B2 falls, well inside the
+# low phase.
+foreach {occ clock} {u_occ_smp clk_smp u_occ_est clk_est u_tmux_cfg clk_cfg u_tmux_fec clk_fec} {
   set tree_pins {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     if {![string match "${occ}.*" [get_full_name $pin]]} {
@@ -197,7 +201,10 @@ foreach {occ clock} {u_occ_smp clk_smp u_occ_est clk_est} {
   }
   set functional [cts_arrival $occ.u_mode_mux/B2]
   set capture    [cts_arrival $occ.u_mode_mux/A2]
-  set shift      [expr {$capture + [cts_arrival $occ.u_shift_mux/A2] - [cts_arrival $occ.u_shift_mux/B2]}]
+  set shift      $capture
+  if {[$block findInst $occ.u_shift_mux] ne "NULL"} {
+    set shift [expr {$capture + [cts_arrival $occ.u_shift_mux/A2] - [cts_arrival $occ.u_shift_mux/B2]}]
+  }
   set target     [expr {[cts_mean_arrival $tree_pins] + (max($capture, $shift) - $functional) / 2}]
   utl::info FLW 913 [format "%s test-mode offsets: capture %.1f ps, shift %.1f ps" \
     $occ [expr {$capture - $functional}] [expr {$shift - $functional}]]
@@ -210,7 +217,7 @@ foreach {occ clock} {u_occ_smp clk_smp u_occ_est clk_est} {
   }
   set index 0
   dict for {net sta_pins} $leaves {
-    cts_delay_until [string map {u_occ cts_occ} $occ]_delay_$index \
+    cts_delay_until [string map {u_occ cts_occ u_tmux cts_tmux} $occ]_delay_$index \
       [sta::sta_to_db_pin [lindex $sta_pins 0]] $sta_pins \
       {expr {$target - [cts_mean_arrival $sta_pins]}}
     incr index

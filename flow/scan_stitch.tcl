@@ -115,7 +115,7 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[string match u_rst_* [$inst getName]] || [string match u_occ_* [$inst getName]]} {
+  if {[regexp {^u_(rst|occ|tmux)_} [$inst getName]]} {
     utl::error FLW 930 "[$inst getName] is a scan flop but must stay out of the chains"
   }
   set domain [flop_domain $inst]

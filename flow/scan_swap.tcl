@@ -7,8 +7,8 @@ set db    [ord::get_db]
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Reset synchronisers and clock controllers stay out of the chains.
-set excluded {u_rst_* u_occ_*}
+# Reset synchronisers and clock selectors stay out of the chains.
+set excluded {u_rst_* u_occ_* u_tmux_*}
 
 set swapped 0
 set kept    {}

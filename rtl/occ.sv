@@ -53,11 +53,11 @@ module occ (
   );
 
   // ---------------------------------------------------------------------------
-  // Clock muxes
+  // Shift mux
   // ---------------------------------------------------------------------------
   // Kit cells are placed directly so synthesis cannot restructure the clock
   // path. The shift select is the scan_en port itself, so case analysis
-  // leaves one clock per mode.
+  // leaves one clock at the shift mux per mode.
   logic scan_en_n;
   logic test_clk;
   logic test_mode_n;
@@ -75,15 +75,63 @@ module occ (
     .Y  (test_clk)
   );
 
+  // ---------------------------------------------------------------------------
+  // Mode switch
+  // ---------------------------------------------------------------------------
+  // Each arm of u_mode_mux takes its enable from a latch that is open only
+  // while the arm's clock is low, so a test_mode change at any clock phase
+  // passes whole pulses. The test arm is requested only after the functional
+  // arm has been closed for a cycle.
+  logic func_enable;
+  logic func_enable_n;
+  logic func_off_q;
+  logic func_gate;
+  logic test_request;
+  logic test_gate;
+
   INVx1_ASAP7_75t_R u_mode_inv (
     .A  (test_mode),
     .Y  (test_mode_n)
   );
 
+  sync_2ff #(.WIDTH(1)) u_sync_mode (
+    .clk (clk),
+    .d   (test_mode_n),
+    .q   (func_enable)
+  );
+
+  always_ff @(posedge clk) begin
+    func_off_q <= ~func_enable;
+  end
+
+  INVx1_ASAP7_75t_R u_func_inv (
+    .A  (func_enable),
+    .Y  (func_enable_n)
+  );
+
+  AND3x1_ASAP7_75t_R u_test_and (
+    .A  (test_mode),
+    .B  (func_off_q),
+    .C  (func_enable_n),
+    .Y  (test_request)
+  );
+
+  DLLx1_ASAP7_75t_R u_func_latch (
+    .CLK (clk),
+    .D   (func_enable),
+    .Q   (func_gate)
+  );
+
+  DLLx1_ASAP7_75t_R u_test_latch (
+    .CLK (test_clk),
+    .D   (test_request),
+    .Q   (test_gate)
+  );
+
   AO22x2_ASAP7_75t_R u_mode_mux (
-    .A1 (test_mode),
+    .A1 (test_gate),
     .A2 (test_clk),
-    .B1 (test_mode_n),
+    .B1 (func_gate),
     .B2 (clk),
     .Y  (clk_out)
   );

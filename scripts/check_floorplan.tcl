@@ -377,11 +377,11 @@ verdict [expr {[lsearch -glob $dont_use DFFHQx4*] >= 0}] scan_dont_use "DONT_USE
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(DFFHQ|DFFL|DFFASR)} $master] && ![regexp {^u_(rst|occ)_} [$inst getName]]} {
+  if {[regexp {^(DFFHQ|DFFL|DFFASR)} $master] && ![regexp {^u_(rst|occ|tmux)_} [$inst getName]]} {
     lappend plain [$inst getName]
   }
 }
-verdict [expr {[llength $plain] == 0}] scan_flops "[llength $plain] flops without scan outside u_rst_* and u_occ_* [lrange $plain 0 3]"
+verdict [expr {[llength $plain] == 0}] scan_flops "[llength $plain] flops without scan outside u_rst_*, u_occ_* and u_tmux_* [lrange $plain 0 3]"
 
 # Clock domain from the clock pin back to a functional clock port
 set functional_clocks {clk_smp clk_est clk_cfg clk_fec}
@@ -542,7 +542,7 @@ for {set index 0} {$index < 8} {incr index} {
       if {$domain ne $expected} {
         lappend problems "[$flop getName] in $domain"
       }
-      if {[regexp {^u_(rst|occ)_} [$flop getName]]} {
+      if {[regexp {^u_(rst|occ|tmux)_} [$flop getName]]} {
         lappend problems "[$flop getName] must stay out"
       }
       if {![dict exists $enable_pins [$flop findITerm SE]]} {

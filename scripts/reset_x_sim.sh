@@ -40,7 +40,7 @@ SOURCES="$RTL/tical_pkg.sv $(ls $RTL/*.sv | grep -v tical_pkg.sv) $RTL/macros/*.
 
 iverilog -g2012 -s reset_x_tb -P reset_x_tb.DO_RESET=$DO_RESET -o reset_x.vvp \
   $ROOT/tests/reset_x/reset_x_tb.sv $SOURCES \
-  $MODELS/asap7sc7p5t_{AO,INVBUF,SEQ}_RVT_*.v > compile.log 2>&1 \
+  $MODELS/asap7sc7p5t_{AO,INVBUF,SEQ,SIMPLE}_RVT_*.v > compile.log 2>&1 \
   || { grep -i "error" compile.log | head -20; echo "FAIL reset_x_sim: compile error (compile.log)"; exit 1; }
 
 timeout 600 vvp -n reset_x.vvp > sim.log 2>&1 || true

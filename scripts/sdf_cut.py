@@ -2,17 +2,27 @@
 # =============================================================================
 # sdf_cut.py   Cut an OpenSTA SDF down to a netlist's cells
 # =============================================================================
-# usage: sdf_cut.py CELLS SDF min|max > OUT
-# CELLS has one line per cell: database name, plain name, master.
+# usage: sdf_cut.py CELLS SDF min|max [REWIRE] > OUT
+# CELLS has one line per cell: database name, plain name, master. REWIRE has
+# one line per input pin that the cut moved to another net: instance, pin,
+# and the instance and pin of a load on the new net whose wire delay it takes.
 # Icarus cannot annotate conditional paths or timing checks, so each path
 # keeps its unconditional delay, or the extreme of its conditional ones
 # where it has no other. Interconnect delays are kept for -ginterconnect.
 import re
 import sys
 
+if len(sys.argv) not in (4, 5):
+    sys.exit("usage: sdf_cut.py CELLS SDF min|max [REWIRE]")
 cells_file, sdf_file, field = sys.argv[1:4]
 if field not in ("min", "max"):
     sys.exit("sdf_cut: field must be min or max")
+
+moved = {}
+if len(sys.argv) == 5:
+    for line in open(sys.argv[4]):
+        instance, pin, like_instance, like_pin = line.split()
+        moved[(instance.replace("\\", ""), pin)] = (like_instance.replace("\\", ""), like_pin)
 
 plain = {}
 model = {}
@@ -80,7 +90,7 @@ for line in open(sdf_file):
             sys.exit("sdf_cut: unparsed line %s" % stripped)
         source, sink, text = match.groups()
         sink_instance, sink_pin = pin_name(sink)
-        if sink_pin is not None and sink_instance in plain:
+        if sink_pin is not None and sink_instance in plain and (sink_instance, sink_pin) not in moved:
             interconnects.append((pin_name(source), (sink_instance, sink_pin), delays(text)))
     elif stripped.startswith("(COND"):
         conditional = True
@@ -97,6 +107,13 @@ for line in open(sdf_file):
             found.add(instance)
         conditional = False
     depth += line.count("(") - line.count(")")
+
+# A moved pin takes the wire from the driver of its new net to the other load
+for pin, like in sorted(moved.items()):
+    copies = [(source, pin, values) for source, sink, values in interconnects if sink == like]
+    if len(copies) != 1:
+        sys.exit("sdf_cut: %d wires to %s/%s for the moved pin %s/%s" % (len(copies), like[0], like[1], pin[0], pin[1]))
+    interconnects.extend(copies)
 
 missing = sorted(set(plain) - found)
 # Tie cells have no path

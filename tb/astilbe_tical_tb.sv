@@ -204,8 +204,11 @@ module astilbe_tical_tb;
 
   // fec_out_data seen at an edge must equal fec_in_data as it stood at the
   // edge two cycles earlier. The bus has no reset, so the check starts once
-  // both stages have been loaded. In test mode the stages run on scan_clk,
-  // so the check starts again after test mode.
+  // both stages have been loaded, and at power-up two edges later, because
+  // the mode switch of the clk_fec root may hold back the first two edges.
+  // In test mode the stages run on scan_clk, so the check starts again after
+  // test mode, also two edges later, because the first two edges after test
+  // exit do not reach the bus.
   logic [263:0] fec_seen [3];
   int           fec_edges;
   longint       fec_checked;
@@ -218,7 +221,7 @@ module astilbe_tical_tb;
 
   initial begin
     fec_in_data = '0;
-    fec_edges = 0;
+    fec_edges = -2;
     fec_checked = 0;
   end
 
@@ -226,7 +229,7 @@ module astilbe_tical_tb;
     fec_seen[2] = fec_seen[1];
     fec_seen[1] = fec_seen[0];
     fec_seen[0] = fec_in_data;
-    if (test_mode) fec_edges = -1;
+    if (test_mode) fec_edges = -3;
     if (fec_edges >= 3) begin
       fec_checked++;
       if (fec_out_data !== fec_seen[2]) begin

@@ -48,13 +48,20 @@ module scan_shift_tb;
   wire  [1:0]   s_axi_rresp;
   wire  [47:0]  smp_out_data;
 
-  // Functional clocks stay low and resets stay released, because shift
-  // must need nothing but scan_clk, scan_en and test_mode.
+  // The functional clocks run only for test entry, because the mode switch
+  // of each root opens its test arm after three edges of its own clock. They
+  // are low through shift, and the resets stay released.
+  logic         clk_cfg;
+  logic         clk_est;
+  logic         clk_fec;
+  logic         clk_smp;
+  logic         entry;
+
   astilbe_tical dut (
-    .clk_cfg       (1'b0),
-    .clk_est       (1'b0),
-    .clk_fec       (1'b0),
-    .clk_smp       (1'b0),
+    .clk_cfg       (clk_cfg),
+    .clk_est       (clk_est),
+    .clk_fec       (clk_fec),
+    .clk_smp       (clk_smp),
     .frame_strobe  (1'b0),
     .rst_cfg_n     (1'b1),
     .rst_est_n     (1'b1),
@@ -121,6 +128,22 @@ module scan_shift_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Test entry clocks
+  // ---------------------------------------------------------------------------
+  initial begin
+    entry   = 1'b1;
+    clk_smp = 1'b0;
+    clk_est = 1'b0;
+    clk_cfg = 1'b0;
+    clk_fec = 1'b0;
+  end
+
+  always #0.5    clk_smp = entry & ~clk_smp;
+  always #0.625  clk_est = entry & ~clk_est;
+  always #1.0    clk_cfg = entry & ~clk_cfg;
+  always #0.5555 clk_fec = entry & ~clk_fec;
+
+  // ---------------------------------------------------------------------------
   // Shift
   // ---------------------------------------------------------------------------
   // scan_in changes and scan_out is sampled on the falling edge, half a
@@ -129,7 +152,13 @@ module scan_shift_tb;
     test_mode = 1'b1;
     scan_en   = 1'b1;
     scan_clk  = 1'b0;
-    #1;
+    for (int c = 0; c < CHAINS; c++) begin
+      scan_in[c] = 1'b0;
+    end
+
+    // Test entry
+    #20 entry = 1'b0;
+    #10;
     for (int c = 0; c < CHAINS; c++) begin
       scan_in[c] = in_bits[c][1];
     end
