@@ -27,10 +27,12 @@ The design is **signed off** on the layout of run `route10`: SIGNOFF PASS,
 `route9` (below) with the ECO's slew rounds of commit e029095, which repair
 shift-mode hold on each round's extracted parasitics and buffer the far
 loads of every net still over the slew limit; it was resumed from route9's
-routed ECO database, not built from a clean checkout. One project check
-stays open: the simulation of the routed clock controllers gives runts when
-test_mode changes while a functional clock is high (Open Items). Every other
-project check passes.
+routed ECO database, not built from a clean checkout. On route10 one
+project check failed: the simulation of the routed clock controllers gave
+runts when test_mode changed while a functional clock was high. Commit
+dc7e986 replaces the controllers' mode multiplexer with a glitch-free mode
+switch (RTL Freeze), and its layout has not been routed yet (Open Items).
+Every other project check passes on route10.
 
 Run `route9` is one uninterrupted `make signoff` from a clean checkout of
 commit 8b6bb00, release 1.0 (`runs/route9.rst`). Its sign-off ended with
@@ -52,8 +54,8 @@ led to the change of commit e029095.
 | Utilisation at the floorplan | 52% | 52.5% (core 222.16 x 158.76 µm) | route10, `scripts/check_floorplan.tcl` | closed |
 | Die outline | at most 36,934 µm² | 36,934 µm² | route10, sign-off `goals` | closed |
 | DRC and routing | no violation | 0 and 0 | route10, sign-off | closed |
-| OCC simulation of `rtl/occ.sv` | two pulses per capture, no runt | 2 pulses at 1000 and 1250 ps, no runt | route10, `scripts/occ_sim.sh` | closed |
-| OCC simulation of the routed controllers | two pulses per capture, no runt at any mode change, SS and FF | 240 of 240 captures right, runts at 59 of 160 test_mode changes (SS), 62 (FF) | route10, `scripts/occ_netlist_sim.sh` | open |
+| OCC simulation of `rtl/occ.sv` and `rtl/clk_test_mux.sv` | two pulses per capture, no runt at any mode change | 2 pulses at 1000 and 1250 ps, no runt in 40 test entries and exits at random phases at each of 1000, 1250, 2000 and 1111 ps | commit dc7e986, `scripts/occ_sim.sh` | closed |
+| OCC simulation of the routed controllers | two pulses per capture, no runt at any mode change, SS and FF | 240 of 240 captures right, runts at 59 of 160 test_mode changes (SS), 62 (FF) | route10 (AO22 multiplexer), `scripts/occ_netlist_sim.sh` | open, the mode switch of dc7e986 awaits its first layout |
 | Four-state reset simulation | no unknown control output | pass | route10, `scripts/reset_x_sim.sh` | closed |
 | Scan shift through every chain | every chain | 8 of 8 chains on the routed netlist | route10, `scripts/scan_shift_sim.sh` | closed |
 | Hand-off SDC against sign-off | same worst slack | 6 of 6 mode and corner pairs within 1 ps | route10, `scripts/check_views.sh` | closed |
@@ -85,18 +87,24 @@ database gave SIGNOFF PASS: 29 passed. Its `record` check compares with
 
 ## RTL Freeze
 
-The RTL is frozen at commit 3cc0c0b, the last commit that changed `rtl/`.
-The layout results above call for no RTL change except the controllers'
-mode multiplexer (Open Items): the controller's cells are swapped to SLVT in
-the layout, and every timing and clock fix is in the flow or the ECO stage.
-From here on an RTL change needs a reason from a report, a review finding
-or a failing test. The frozen floorplan has a die of 226.476 x 163.080 µm
-(36,934 µm²) and a core of 222.156 x 158.760 µm (35,269 µm²) at 52.5%
-utilisation in route10's floorplan check.
+The RTL was frozen at commit 3cc0c0b and changed once after freeze, at
+commit dc7e986, which is the frozen RTL now. The reason was a failing test:
+the simulation of the routed clock controllers of route10 gave runts at 59
+of 160 test_mode changes at SS (62 at FF), because the mode multiplexer
+took its select from the test_mode port. Commit dc7e986 gives every
+controller and test multiplexer a glitch-free mode switch (specification,
+section 12.1), with its case analysis in the mode constraints, its tester
+conditions in the integration notes and its review in the design review.
+Every other layout result called for no RTL change: the controller's cells
+are swapped to SLVT in the layout, and every timing and clock fix is in the
+flow or the ECO stage. From here on an RTL change needs a reason from a
+report, a review finding or a failing test. The frozen floorplan has a die
+of 226.476 x 163.080 µm (36,934 µm²) and a core of 222.156 x 158.760 µm
+(35,269 µm²) at 52.5% utilisation in route10's floorplan check.
 
 ## Open Items
 
-The items below are open. The controller runts stand in
+The items below are open. The routed controllers' simulation stands in
 `signoff/pending` as a project row; sign-off itself has no open item on
 route10.
 
@@ -111,13 +119,12 @@ route10.
   wire estimate misses the extracted wire. route10 closes both with the
   slew rounds of commit e029095, but has not been built from a clean
   checkout.
-- **Controller runts at test_mode changes.** The routed controllers give
-  exactly two pulses in all 240 captures at SS and FF and are clean at every
-  scan_en change, but a functional clock that is high when test_mode
-  changes is cut short or starts late at the AO22 mode multiplexer (59 of
-  160 test_mode changes at SS in route10, 62 at FF). The specification has test_mode
-  change only with the clocks low. A glitch-free mode multiplexer needs an
-  RTL change after freeze, which has not been made.
+- **Routed mode switch not yet built.** The mode switch of commit dc7e986
+  passes the RTL-level controller simulation with test_mode changes at
+  random phases (no runt, `scripts/occ_sim.sh`), the top-level bench,
+  coverage and mutants, and the flow through placement, but no layout of it
+  has been routed yet. Run route11, one `make signoff` from a clean
+  checkout, builds it; its result goes into `runs/` when it ends.
 - The positive gain saturation in `rls_lane` is a surviving mutant that no
   stimulus can reach: the largest gain is 8,388,093, below the saturation
   value 8,388,607, for every one of the 32,768 reciprocal mantissas
