@@ -11,13 +11,19 @@ source constraints/common.sdc
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The test arm of each root's mode switch is closed once test_mode has been
-# low for 10 ns with the clocks running, which the controller testbench
-# asserts.
+# The mode switch of each root has its test arm closed and its functional arm
+# open once test_mode has been low for 10 ns with the clocks running, which
+# the controller testbench asserts. The functional latch is held too, because
+# its data arrival through B1 would otherwise reach every clock sink and
+# mix with the clock arrivals.
 set_case_analysis 0 [get_pins u_occ_smp.u_test_latch/Q]
 set_case_analysis 0 [get_pins u_occ_est.u_test_latch/Q]
 set_case_analysis 0 [get_pins u_tmux_cfg.u_test_latch/Q]
 set_case_analysis 0 [get_pins u_tmux_fec.u_test_latch/Q]
+set_case_analysis 1 [get_pins u_occ_smp.u_func_latch/Q]
+set_case_analysis 1 [get_pins u_occ_est.u_func_latch/Q]
+set_case_analysis 1 [get_pins u_tmux_cfg.u_func_latch/Q]
+set_case_analysis 1 [get_pins u_tmux_fec.u_func_latch/Q]
 
 source /opt/signoff/sdc.tcl
 

@@ -101,6 +101,14 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # Balancing delays
 # -----------------------------------------------------------------------------
+# The balancing reads arrivals at the sinks. The functional latch of each
+# mode switch is held at 1 as in the func SDC, because its data arrival
+# through B1 reached every sink and hid the clock arrivals: on route11's
+# first try the control flops got 41 buffers each and clk_cfg none.
+foreach selector {u_occ_smp u_occ_est u_tmux_cfg u_tmux_fec} {
+  set_case_analysis 1 [get_pins $selector.u_func_latch/Q]
+}
+
 # Buffers go in front of the loads until the gap that the measure returns, in
 # ps at the slow corner, is within half a buffer. The first buffer gives the
 # step, and the rest follow in batches of at most four. The first buffer also

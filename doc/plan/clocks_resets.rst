@@ -124,8 +124,9 @@ exit, so a domain's count of functional edges across a test session is
 unchanged.
 
 In shift and capture the sign-off constraints hold u_func_latch/Q at 0,
-u_test_and/Y at 1 and u_test_latch/Q at 1, and in func u_test_latch/Q at 0, so
-that each root carries exactly one clock in each mode. These are the values
+u_test_and/Y at 1 and u_test_latch/Q at 1, and in func u_test_latch/Q at 0 and
+u_func_latch/Q at 1, so that each root carries exactly one clock in each mode
+and no data arrival of a latch reaches the clock sinks. These are the values
 that the switch holds once test_mode has been steady for 10 ns with the clocks
 running, which the controller testbench asserts.
 
@@ -198,7 +199,7 @@ functional pulse spacing         95% to 105% of the functional period
 any high or low phase            at least 40% of the functional period
 root value                       never unknown after the first eight periods
 case analysis, test_mode 1       u_func_latch/Q 0, u_test_and/Y 1, u_test_latch/Q 1
-case analysis, test_mode 0       u_test_latch/Q 0
+case analysis, test_mode 0       u_test_latch/Q 0, u_func_latch/Q 1
 SDF annotation                   no message from Icarus
 ===============================  ====================================================
 

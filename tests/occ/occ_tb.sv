@@ -155,7 +155,7 @@ module occ_tb;
     if ($time - mode_time >= STEADY_PS) begin
       case_samples++;
       if ((test_mode === 1'b1 && (dut.u_func_latch.Q !== 1'b0 || dut.u_test_and.Y !== 1'b1 || dut.u_test_latch.Q !== 1'b1))
-          || (test_mode === 1'b0 && dut.u_test_latch.Q !== 1'b0)) begin
+          || (test_mode === 1'b0 && (dut.u_func_latch.Q !== 1'b1 || dut.u_test_latch.Q !== 1'b0))) begin
         if (case_wrong < MAX_REPORTS) begin
           $display("FAIL case analysis at %0d ps, test_mode %b: u_func_latch Q %b, u_test_and Y %b, u_test_latch Q %b",
                    $time, test_mode, dut.u_func_latch.Q, dut.u_test_and.Y, dut.u_test_latch.Q);
