@@ -30,6 +30,7 @@ route7     3cc0c0b   sign-off         +0.5      0          +3.4       0         
 route8     3cc0c0b   ECO route        +1.0      n/a        n/a        0         2,397  stopped, ECO route unconverged
 route9     3cc0c0b   sign-off         +2.2      0          -1.2       0         0      107,597 placed cells
 route10    3cc0c0b   sign-off         +2.1      0          +5.1       0         0      107,623 placed cells, PASS
+route11    dc7e986   clock tree       n/a       n/a        n/a        n/a       n/a    stopped, tree hook misread
 =========  ========  ===============  ========  =========  =========  ========  =====  ===========================
 
 Runs marked tree ran on the working tree while the units were being
@@ -65,5 +66,7 @@ Records
 .. include:: route9.rst
 
 .. include:: route10.rst
+
+.. include:: route11.rst
 
 .. include:: checks.rst
