@@ -124,7 +124,12 @@ route10.
   random phases (no runt, `scripts/occ_sim.sh`), the top-level bench,
   coverage and mutants, and the flow through placement, but no layout of it
   has been routed yet. Run route11, one `make signoff` from a clean
-  checkout, builds it; its result goes into `runs/` when it ends.
+  checkout of 8c1aeef, stopped in the tree stage, because the functional
+  latch's data arrival through the mode multiplexer hid the clock arrivals
+  that the tree hook balances (`runs/route11.rst`, fixed in b556398). Its
+  continuation from route11's placement, route12, had not finished routing
+  when this was written. Release 1.1 needs one `make signoff` from a clean
+  checkout that passes sign-off and every project check.
 - The positive gain saturation in `rls_lane` is a surviving mutant that no
   stimulus can reach: the largest gain is 8,388,093, below the saturation
   value 8,388,607, for every one of the 32,768 reciprocal mantissas
