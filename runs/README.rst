@@ -31,6 +31,7 @@ route8     3cc0c0b   ECO route        +1.0      n/a        n/a        0         
 route9     3cc0c0b   sign-off         +2.2      0          -1.2       0         0      107,597 placed cells
 route10    3cc0c0b   sign-off         +2.1      0          +5.1       0         0      107,623 placed cells, PASS
 route11    dc7e986   clock tree       n/a       n/a        n/a        n/a       n/a    stopped, tree hook misread
+route12    dc7e986   detailed route   n/a       n/a        n/a        0         0      base layout, ECO not reached
 =========  ========  ===============  ========  =========  =========  ========  =====  ===========================
 
 Runs marked tree ran on the working tree while the units were being
@@ -68,5 +69,7 @@ Records
 .. include:: route10.rst
 
 .. include:: route11.rst
+
+.. include:: route12.rst
 
 .. include:: checks.rst

@@ -55,7 +55,7 @@ led to the change of commit e029095.
 | Die outline | at most 36,934 µm² | 36,934 µm² | route10, sign-off `goals` | closed |
 | DRC and routing | no violation | 0 and 0 | route10, sign-off | closed |
 | OCC simulation of `rtl/occ.sv` and `rtl/clk_test_mux.sv` | two pulses per capture, no runt at any mode change | 2 pulses at 1000 and 1250 ps, no runt in 40 test entries and exits at random phases at each of 1000, 1250, 2000 and 1111 ps | commit dc7e986, `scripts/occ_sim.sh` | closed |
-| OCC simulation of the routed controllers | two pulses per capture, no runt at any mode change, SS and FF | 240 of 240 captures right, runts at 59 of 160 test_mode changes (SS), 62 (FF) | route10 (AO22 multiplexer), `scripts/occ_netlist_sim.sh` | open, the mode switch of dc7e986 awaits its first layout |
+| OCC simulation of the routed controllers | two pulses per capture, no runt at any mode change, SS and FF | 240 of 240 captures right, runts at 59 of 160 test_mode changes (SS), 62 (FF) | route10 (AO22 multiplexer); route12 base layout, before its ECO: 240 of 240 captures right and no runt at any of 1,280 mode changes at SS and at FF, four roots | `scripts/occ_netlist_sim.sh` | open until a signed-off layout passes it |
 | Four-state reset simulation | no unknown control output | pass | route10, `scripts/reset_x_sim.sh` | closed |
 | Scan shift through every chain | every chain | 8 of 8 chains on the routed netlist | route10, `scripts/scan_shift_sim.sh` | closed |
 | Hand-off SDC against sign-off | same worst slack | 6 of 6 mode and corner pairs within 1 ps | route10, `scripts/check_views.sh` | closed |
@@ -127,9 +127,19 @@ route10.
   checkout of 8c1aeef, stopped in the tree stage, because the functional
   latch's data arrival through the mode multiplexer hid the clock arrivals
   that the tree hook balances (`runs/route11.rst`, fixed in b556398). Its
-  continuation from route11's placement, route12, had not finished routing
-  when this was written. Release 1.1 needs one `make signoff` from a clean
-  checkout that passes sign-off and every project check.
+  continuation from route11's placement, route12, routed the base layout
+  without violation, and there the routed switch simulation passed at SS
+  and FF for all four roots with no runt at any of the 1,280 mode changes
+  per corner, and the clock report passed 24 of 24 rows
+  (`runs/route12.rst`). route12's ECO, sign-off and remaining checks had
+  not run when this was written, and route12 is not a clean build. Release
+  1.1 needs one `make signoff` from a clean checkout that passes sign-off
+  and every project check.
+- **Insertion margin.** On route12's routed base layout the worst insertion
+  is 330.7 ps (clk_est, shift, SS), within the 350 ps limit but 11 ps short
+  of the 30 ps margin that the trees keep for the ECO; route10 had 311.8 ps.
+  The mode switch adds 2.8 ps to the test paths; the rest has not been
+  analysed.
 - The positive gain saturation in `rls_lane` is a surviving mutant that no
   stimulus can reach: the largest gain is 8,388,093, below the saturation
   value 8,388,607, for every one of the 32,768 reciprocal mantissas
