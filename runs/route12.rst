@@ -58,8 +58,12 @@ worst skew is 69.9 ps (clk_est, func, SS) and the worst insertion 330.7 ps
 (clk_est, shift, SS), against 67.7 and 311.8 ps on route10 after its ECO.
 The insertion is within the limit of 350 ps but 11 ps short of the 30 ps
 margin that the trees are built to keep. The mode switch itself adds 2.8 ps
-to the shift and capture paths; the rest comes with the new placement and
-tree, which have not been analysed yet.
+to the shift and capture paths. The routed controller simulation gives the
+clk_est root 84 ps from its port in func and 144 ps in shift at SS, within
+the 150 ps that the plan gives the trunk and root together. The tree below
+the root then takes up to about 212 ps in func against its 200 ps budget,
+so the tree of the new placement is where the margin went; it has not been
+analysed further.
 
 =========  =======  ========  ========  ========  ========  ========  ========
 Mode       Corner   clk_smp   clk_est   clk_cfg   clk_fec   Worst     Skew

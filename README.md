@@ -138,8 +138,11 @@ route10.
 - **Insertion margin.** On route12's routed base layout the worst insertion
   is 330.7 ps (clk_est, shift, SS), within the 350 ps limit but 11 ps short
   of the 30 ps margin that the trees keep for the ECO; route10 had 311.8 ps.
-  The mode switch adds 2.8 ps to the test paths; the rest has not been
-  analysed.
+  The mode switch adds 2.8 ps to the test paths. The clk_est root is 84 ps
+  (func) and 144 ps (shift) from its port, within the plan's 150 ps for
+  trunk and root, and the tree below it takes up to about 212 ps against
+  its 200 ps budget; the tree of the new placement has not been analysed
+  further.
 - The positive gain saturation in `rls_lane` is a surviving mutant that no
   stimulus can reach: the largest gain is 8,388,093, below the saturation
   value 8,388,607, for every one of the 32,768 reciprocal mantissas
