@@ -218,7 +218,7 @@ findings are below.
    * - M8
      - The top-level bench lowers scan_en together with test_mode at test exit, where the conditions ask for scan_en high at the change.
      - low
-     - No change. With test_mode low the capture control stays armed, so no capture pulse follows, and the bench's functional edge counts still balance (two more after entry, two fewer after exit).
+     - No change. With test_mode low the capture control stays armed, so no capture pulse follows, and the first functional pulse after exit, two edges later, comes with scan_en low. The run counts the two edges held back after exit (M11).
      - 12.2
      - +test=scan_capture
    * - M9
@@ -233,3 +233,36 @@ findings are below.
      - No change. The latch must sit at the tree's mean for the skew limit, and its enable changes only inside the scan_clk-low window.
      - 5, Tree Construction step 7
      - the routed controllers' simulation
+
+Mode Switch Gate-Level Runs
+===========================
+
+The first sign-off gate-level runs of the top-level bench on a final netlist
+with the mode switch (route13's layout) failed on the two cases below. Both
+come from the switch's synchroniser, which holds back or passes edges around
+each test_mode change and at power-up, and neither showed at RTL or on the
+synthesised netlist, which have no scan chains and start from other random
+states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 150 6 165 14 41
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Specified in
+     - Covered by
+   * - M11
+     - The scan_capture run counted on the functional state surviving test entry. The two pulses that each domain passes after test entry come with scan_en high, and in the final netlist they shift the scan chains, so the sample path and the AXI slave left test mode with shifted state. The run with no capture saw smp_out_valid after 15 functional clk_smp edges instead of 20, and the AXI monitor saw rvalid with no read taken, from every start state.
+     - medium
+     - No design change, since a scan load follows every test entry in production. The specification and the integration notes state that no functional state survives test entry and that every domain is reset after test mode. The run now resets every domain by two captures with the port resets low after entry, takes a beat in the first measured capture, and reads the estimator's reset clear sweep. It still checks two clk_smp and two clk_est edges per capture, and now also the two edges held back after test exit.
+     - 12.2, Interface Test
+     - +test=scan_capture on the RTL and on both netlists
+   * - M12
+     - At power-up the mode switch of the clk_cfg root may hold back the first two edges while its synchroniser takes up test_mode, so the AXI slave's synchronously reset flops clear at the third clk_cfg edge. The bench checked the slave's outputs from the second edge of the power-up reset, and every run from one random start of the final netlist failed at 3 ns.
+     - low
+     - No design change: the domain clears from the third edge at the latest (6 ns), inside the 16 ns minimum of rst_cfg_n. The bench checks the power-up reset from the fourth edge, and a reset in operation still from the second.
+     - 12.2, 12.6
+     - every bench run from three random starts on both netlists

@@ -129,7 +129,13 @@ section 12.2).
 
 Each domain passes two more functional pulses after test entry and misses the
 first two after test exit, because the mode switch of its root hands over
-between whole pulses of both clocks.
+between whole pulses of both clocks. The two pulses after test entry shift the
+scan chains, since scan_en is high, so no functional state survives test
+entry, and the contents of the macros are undefined after test mode. Reset
+every domain after test exit, no earlier than 10 ns after it, before
+functional use. At power-up each root may likewise hold back its first two
+edges, so a domain clears from the third edge of its clock at the latest,
+inside the minimum reset lengths above.
 
 Port Timing
 ===========

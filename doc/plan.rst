@@ -541,8 +541,8 @@ list runs several tests in order in one simulation. The tests are listed below.
      - every register, write strobes, colliding reads and writes, undefined addresses
      - register map, ordering, time-out with clk_est stopped and restarted
    * - scan_capture
-     - test mode entered and left with every clock low, 1 to 70 captures with scan_clk held low
-     - exactly two clk_smp and two clk_est edges per capture, seen in the sample latency and the state clear sweep
+     - test mode entered and left with every clock low, every domain reset by captures with the port resets low after entry, then 1 to 70 captures with two scan_clk pulses each
+     - exactly two clk_smp and two clk_est edges per capture, seen in the latency of a beat taken in the first capture and in the estimator's reset clear sweep; the first two functional edges after test exit held back
    * - upper_fields
      - field table entries 4 and 5 captured, entry 6 disabled, entry 7 repeated with SYM_INCR bit 10 set, I converter at 0.001 of full scale
      - update, set and swap counts, final estimator state and coefficients against the model

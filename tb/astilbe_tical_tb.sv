@@ -506,14 +506,24 @@ module astilbe_tical_tb;
     w_taken = 1'b0;
   end
 
-  // The slave's flops clear at the first clk_cfg edge inside the reset, so
-  // its outputs are checked from the second edge on.
+  // The slave's flops clear at the first clk_cfg edge inside the reset that
+  // reaches the domain, so its outputs are checked from the edge after it.
+  // That is the first edge of a reset in operation. At power-up the mode
+  // switch of the clk_cfg root may hold back the first two edges, while its
+  // synchroniser takes up the low test_mode, so the power-up reset is
+  // checked from the fourth edge on. In test mode the slave runs on scan_clk
+  // and is not checked here.
   int cfg_reset_edges;
+  int cfg_reset_first;
 
-  initial cfg_reset_edges = 0;
+  initial begin
+    cfg_reset_edges = 0;
+    cfg_reset_first = 3;
+  end
 
   always @(posedge clk_cfg) begin
-    if (!rst_cfg_n && cfg_reset_edges >= 1) begin
+    if (rst_cfg_n) cfg_reset_first = 1;
+    if (!rst_cfg_n && !test_mode && cfg_reset_edges >= cfg_reset_first) begin
       if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
           || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
         fail("AXI ready or valid not low while rst_cfg_n is asserted");
@@ -1982,11 +1992,17 @@ module astilbe_tical_tb;
   // ===========================================================================
   // Test mode
   // ===========================================================================
-  // scan_clk is held low through test mode, so every capture acts on the
-  // functional state, both in the RTL and in a netlist with scan chains, where
-  // a shift edge would load the chains instead. Each mode change is made
-  // while every clock is low, so that no domain sees an extra edge.
-  localparam real CAPTURE_LOW_NS  = 12.0;
+  // The mode switch at each root hands over between whole pulses, so every
+  // domain passes two more functional pulses after test entry, with scan_en
+  // high, and misses the first two after test exit. In a netlist with scan
+  // chains those two pulses shift the chains, so no state survives test
+  // entry there. Each session therefore first resets every domain by
+  // captures with the port resets low (the port resets drive the domains
+  // directly in test mode), and the test then measures from that state.
+  // scan_clk pulses twice in every capture, so the clk_cfg and clk_fec flops
+  // capture on it as in a tester's capture cycle, and is low at every mode
+  // change and scan_en change. Each mode change is made while every clock is
+  // low.
   localparam real CAPTURE_HIGH_NS = 10.0;
 
   longint func_smp_rises;
@@ -2001,67 +2017,88 @@ module astilbe_tical_tb;
     do #0.05; while (clk_smp || clk_cfg || clk_est || clk_fec || scan_clk);
   endtask
 
-  // Test entry, captures with scan_en low for 12 ns each, and test exit
-  task automatic test_mode_captures(input int captures);
+  // One capture: scan_en low while scan_clk pulses twice (20 ns, so both
+  // pulses of each controller have passed), then high for 10 ns
+  task automatic capture_cycle();
+    scan_en = 1'b0;
+    scan_running = 1'b1;
+    repeat (2) @(posedge scan_clk);
+    scan_running = 1'b0;
+    wait (scan_clk == 1'b0);
+    #1.0;
+    scan_en = 1'b1;
+    #(CAPTURE_HIGH_NS);
+  endtask
+
+  // Test entry with scan_en high, the switches' settling time, and a reset
+  // of every domain: one capture with all three port resets low, and one
+  // more with rst_est_n alone low, so that the estimator's views of the
+  // other two resets have settled when it leaves reset
+  task automatic test_entry_reset();
     wait_clocks_low();
     scan_en = 1'b1;
     test_mode = 1'b1;
     #(CAPTURE_HIGH_NS);
-    repeat (captures) begin
-      scan_en = 1'b0;
-      #(CAPTURE_LOW_NS);
-      scan_en = 1'b1;
-      #(CAPTURE_HIGH_NS);
-    end
+    rst_smp_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    rst_est_n = 1'b0;
+    capture_cycle();
+    rst_smp_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    capture_cycle();
+    rst_est_n = 1'b1;
+  endtask
+
+  task automatic test_exit();
     wait_clocks_low();
     test_mode = 1'b0;
     scan_en = 1'b0;
   endtask
 
   // A beat's valid is out after 20 clk_smp edges, counting the one that
-  // takes it, so the functional edges that it needs around a test mode
-  // entry show the capture edges of clk_smp
+  // takes it. The first of the given captures takes the beat on its first
+  // pulse, so after test exit the valid needs 20 - 2 * captures edges that
+  // reach the domain, and 2 more at the port.
   task automatic smp_capture_round(input int captures);
     longint start;
     int     edges;
 
-    @(posedge clk_smp);
-    #(SKEW);
-    start = func_smp_rises;
+    test_entry_reset();
     smp_in_valid = 1'b1;
     smp_in_data = random_beat();
-    @(posedge clk_smp);
-    #(SKEW);
+    capture_cycle();
     smp_in_valid = 1'b0;
-    wait_smp(4);
-    test_mode_captures(captures);
+    repeat (captures - 1) capture_cycle();
+    test_exit();
+    start = func_smp_rises;
     edges = -1;
     for (int i = 0; i < 40 && edges < 0; i++) begin
       @(negedge clk_smp);
       if (smp_out_valid === 1'b1) edges = int'(func_smp_rises - start);
     end
     $display("%0d captures: smp_out_valid after %0d functional clk_smp edges", captures, edges);
-    check(edges == SMP_LATENCY - 2 * captures,
+    check(edges == SMP_LATENCY + 2 - 2 * captures,
           $sformatf("%0d captures: smp_out_valid after %0d functional edges, expected %0d", captures,
-                    edges, SMP_LATENCY - 2 * captures));
+                    edges, SMP_LATENCY + 2 - 2 * captures));
     wait_smp(40);
   endtask
 
-  // A clear sweep takes 128 clk_est edges. Test mode is entered just after
-  // CLEAR, so the sweep advances only by the capture pulses until the exit,
-  // and EST_STATUS.IDLE is read at once after it. 70 captures of two edges
-  // end the sweep and of one edge do not, and 44 captures end it only at
-  // three edges or more.
+  // The estimator's reset starts a clear sweep of 128 clk_est edges, which
+  // here advances only by the capture pulses until test exit, and
+  // EST_STATUS.IDLE is read at once after it. 70 captures of two edges end
+  // the sweep and of one edge do not, and 44 captures end it only at three
+  // edges or more.
   task automatic est_capture_round(input int captures, input bit idle);
     logic [31:0] status;
 
-    write_reg(REG_EST_CTRL, 32'h0000_0603);
-    test_mode_captures(captures);
+    test_entry_reset();
+    repeat (captures) capture_cycle();
+    test_exit();
     read_reg(REG_EST_STATUS, status);
-    $display("%0d captures after CLEAR: EST_STATUS.IDLE %0d", captures, status[0]);
+    $display("%0d captures after the estimator reset: EST_STATUS.IDLE %0d", captures, status[0]);
     check(status[0] === idle,
-          $sformatf("%0d captures after CLEAR: EST_STATUS.IDLE %0d, expected %0d", captures,
-                    status[0], idle));
+          $sformatf("%0d captures after the estimator reset: EST_STATUS.IDLE %0d, expected %0d",
+                    captures, status[0], idle));
     wait_estimator_idle();
     expect_cleared_states();
   endtask
@@ -2073,13 +2110,13 @@ module astilbe_tical_tb;
     scan_running = 1'b0;
     wait (scan_clk == 1'b0);
 
-    smp_capture_round(0);
     smp_capture_round(1);
     smp_capture_round(3);
+    smp_capture_round(6);
     est_capture_round(70, 1'b1);
     est_capture_round(44, 1'b0);
 
-    // every domain is reset after test mode, as the scan load would set it
+    // every domain is reset again after test mode, in functional mode
     scan_running = 1'b1;
     fork
       pulse_reset(0, rst_smp_min_ns);

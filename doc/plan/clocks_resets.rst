@@ -120,8 +120,15 @@ holds its state while its test clock is high, so scan_clk must be low once for
 the test multiplexers' switches to settle at power-up. A reset straight after
 test exit would lose two of the edges that its clk_cfg handshake counts on. Each
 functional domain sees two pulses after test entry and misses two after test
-exit, so a domain's count of functional edges across a test session is
-unchanged.
+exit. The two pulses after test entry come while scan_en is high, so in the
+netlist with scan chains they shift every chain by two places at the
+functional clock: no flop keeps its functional state through test entry, and
+the macros may be written by the shifted controls. Every domain is therefore
+reset before functional use after test mode, as the scan load would set it in
+production. At power-up the switch's synchroniser may hold back the first two
+edges of each root in the same way, so a domain's synchronous reset acts from
+the third edge of its clock at the latest (6 ns for clk_cfg), inside the
+minimum lengths of Reset Lengths when the resets are asserted from power-up.
 
 In shift and capture the sign-off constraints hold u_func_latch/Q at 0,
 u_test_and/Y at 1 and u_test_latch/Q at 1, and in func u_test_latch/Q at 0 and
