@@ -33,6 +33,7 @@ route10    3cc0c0b   sign-off         +2.1      0          +5.1       0         
 route11    dc7e986   clock tree       n/a       n/a        n/a        n/a       n/a    stopped, tree hook misread
 route12    dc7e986   detailed route   n/a       n/a        n/a        0         0      base layout, ECO not reached
 route13    dc7e986   sign-off         n/a       n/a        n/a        0         0      107,209 cells, structure failed
+route14    dc7e986   detailed route   n/a       n/a        n/a        0         n/a    stopped, same as route13
 =========  ========  ===============  ========  =========  =========  ========  =====  ===========================
 
 Runs marked tree ran on the working tree while the units were being
@@ -75,5 +76,7 @@ Records
 .. include:: route12.rst
 
 .. include:: route13.rst
+
+.. include:: route14.rst
 
 .. include:: checks.rst

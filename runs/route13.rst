@@ -110,14 +110,81 @@ flop of u_axi_cfg's estimator bridge, no longer an SRAM clock pin. The
 shortest controller phases equal route12's to the picosecond (493 ps at
 clk_smp, 618 at clk_est, 992 at clk_cfg and 547 at clk_fec, at SS).
 
-The sign-off on the same layout from the clone of commit 49ec7af had not
-ended when this record was written. It fails gatesim: 12 of 24 items pass,
-and the runs on the final netlist stop at 3000 ps with "AXI ready or valid
-not low while rst_cfg_n is asserted", the first time the bench has run on a
-netlist with the mode switch. A likely cause, not yet checked, is that the
-switch passes no clk_cfg edge until its synchroniser settles after power-up,
-so the AXI handshake flops, which have no asynchronous reset, are not reset
-by 3000 ps. Every other check that had ended passed: lock, size, placement,
-structure, design, bench, grid, equiv, crossings, coverage, lvs, electrical,
-parasitics, slack (63 of 63 items), corners, macros, power, ir, clocks,
-constrained, exceptions, sdc, drc and routing.
+The sign-off on the same layout from the clone of commit 49ec7af failed
+gatesim: 12 of 24 items passed. Every run from one random start of the final
+netlist stopped at 3 ns on "AXI ready or valid not low while rst_cfg_n is
+asserted", and the scan_capture run failed from every start. Both are bench
+assumptions that the mode switch breaks (design review, Mode Switch
+Gate-Level Runs, M11 and M12): at power-up the switch may hold back the
+first two clk_cfg edges, so the slave clears at the third, and the two
+pulses that each root passes after test entry come with scan_en high and
+shift the scan chains of the final netlist. Commit 37f969b changes the bench
+alone.
+
+Sign-off at Commit 37f969b
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clone was brought to commit 37f969b, which changes against commit
+9a404e9 only the bench, the documents, the run records, the sign-off
+configuration's latch list and the project's switch check. Sign-off and the
+project's checks then ran on route13's build folder as ``make signoff``
+runs them (sign-off with ``--record`` at 8 threads, then ``make
+project-checks`` and ``make test-checks-routed``), with the views that
+route13's own ``make signoff`` had written. The flow's stages were not run
+again: ``make`` judges by file dates, and a new clone is newer than every
+result. route14 (below) shows that a clean build of commit 37f969b gives
+the same layout.
+
+The first such sign-off ran from 04:30 beside route14's flow and the
+experiments below. It failed one check: ``rtl`` found 1,661 of 12,476
+registers' next states and the output s_axi_wready different from the RTL,
+after 3,481 s, with 758 registers of the RTL and 237 of the netlist left
+without a partner. Every other check passed (27), gatesim 24 of 24 with the
+changed bench included. The same check, run alone with ``--only rtl``,
+passed 7 of 7 items on the final database (957 s), on the base layout before
+the ECO (1,022 s), on the synthesised netlist of commit 9a404e9 (1,048 s) and
+on that of the RTL before the mode switch (1,003 s), each with 2 of about
+39,300 compare points on random cycles. equiv, which compares the final
+netlist with the synthesised one in full, passed in both runs. The failure
+was therefore not in the design; what in the first run made the comparison
+lose its register pairs was not found.
+
+The second sign-off ran alone on the machine from 06:55 to 07:57 and ended
+with SIGNOFF PASS: 28 passed, ``rtl`` 7 of 7 after 3,724 s. The project's
+checks and their bad-input tests passed after it, and ``signoff run
+--release`` followed (Release Run).
+
+=================================  ===================================================================
+Check                              Result on route13's final layout at commit 37f969b
+=================================  ===================================================================
+sign-off                           SIGNOFF PASS, 28 passed; setup +3.80 ps (func and capture, SS),
+                                   hold +3.40 ps (shift, FF), slack 63 of 63 items, gatesim 24 of 24
+``scripts/clock_report.sh``        24 of 24 rows pass; worst insertion 326.3 ps (clk_est, shift, SS),
+                                   worst skew 65.9 ps (clk_est, func, SS)
+``scripts/occ_netlist_sim.sh``     PASS at SS and FF: 240 of 240 captures right, test entries 160 of
+                                   160, exits 160 of 160, no runt at any of 1,280 mode changes
+``scripts/switch_timing.sh``       PASS: 32 of 32, worst setup 165.9 ps (u_occ_smp functional arm,
+                                   SS), worst hold 20.5 ps (u_tmux_fec test arm, FF)
+``scripts/slvt_share.tcl``         PASS: 7,303 of 107,209 cells SLVT, 6.81%
+``scripts/scan_shift_sim.sh``      PASS: 8 of 8 chains
+``scripts/check_floorplan.tcl``    PASS: 52.4% utilisation at the floorplan
+``scripts/check_views.sh``         PASS: 6 of 6 mode and corner pairs within 1 ps of sign-off
+``scripts/occ_sim.sh``             PASS
+``scripts/reset_x_sim.sh``         PASS
+``make test-checks-routed``        every bad input as expected
+=================================  ===================================================================
+
+Against route10, the last layout signed off before the mode switch:
+
+=================================  ====================  ====================
+Figure                             route10               route13
+=================================  ====================  ====================
+Setup slack, SS                    +2.08 ps              +3.80 ps
+Hold slack, FF                     +5.1 ps (shift)       +3.40 ps (shift)
+Worst insertion delay              311.8 ps              326.3 ps
+Worst skew                         67.7 ps               65.9 ps
+SLVT share                         7.46%                 6.81%
+Placed cells (sign-off)            107,623               107,590
+Power at TT, IR drop               96.9 mW, 2.51%        96.8 mW, 2.51%
+Routed controllers' runts          59 of 160 (SS)        0 of 1,280 (SS and FF)
+=================================  ====================  ====================
