@@ -10,10 +10,9 @@ list. The run was stopped there, because the end of the working session
 left no time for its project checks. The latches were listed under
 ``[[allow]]`` (commit 49ec7af, a change of the sign-off configuration only),
 and the whole sign-off ran again on the same layout from a clone of that
-commit, at 12 threads. The project's checks ran on the final database
-beside the views and sign-off, by hand with the same scripts and the
-flow's SPEF. ``make signoff`` has therefore not run through on one commit,
-and ``signoff run --release`` was not run. Release 1.1 is not made.
+commit, at 12 threads, and later from commit 37f969b (Sign-off at Commit
+37f969b below), which gave SIGNOFF PASS. ``make signoff`` has not run
+through on one commit from a clean checkout.
 
 The tree hook balanced as on route12. clk_cfg's delay again takes one
 buffer and stops 47.9 ps short, because one more would overshoot.
@@ -151,8 +150,16 @@ lose its register pairs was not found.
 
 The second sign-off ran alone on the machine from 06:55 to 07:57 and ended
 with SIGNOFF PASS: 28 passed, ``rtl`` 7 of 7 after 3,724 s. The project's
-checks and their bad-input tests passed after it, and ``signoff run
---release`` followed (Release Run).
+checks and their bad-input tests passed after it (08:54).
+
+``signoff run --release`` then ran alone on the same database from 08:54 to
+09:54 and ended with SIGNOFF FAIL: 28 passed, ``record`` 19 of 19 against the
+record that the second sign-off wrote, and ``rtl`` failed as in the first
+run (1,654 registers, s_axi_wready and the same 40 macro inputs, again from
+u_farrow0 to u_farrow2.select_q "differs"). The comparison of unchanged
+inputs thus passed in four runs and failed in two, and each failure lists
+the same points. It stands in ``signoff/pending`` as a tool row, with equiv
+and the separate ``rtl`` runs on the final database standing in.
 
 =================================  ===================================================================
 Check                              Result on route13's final layout at commit 37f969b

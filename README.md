@@ -37,8 +37,11 @@ from a clean checkout: such a run takes about eight hours on this machine
 (route13 reached sign-off after 6 h 54 min), and run `route14`, the clean
 build of 37f969b, was stopped in detailed routing for lack of time after
 giving route13's netlist and databases byte for byte through global
-routing (`runs/route14.rst`). The first of the two sign-offs at 37f969b
-failed the `rtl` check, which passed when repeated on the same database
+routing (`runs/route14.rst`). Sign-off's register comparison with the RTL
+(`rtl`) gave different verdicts on the same database: it passed in the
+signed-off run and in three runs of its own, and failed in the first
+sign-off at 37f969b and in `signoff run --release` (SIGNOFF FAIL, 28
+passed, failed: rtl). It stands in `signoff/pending` as a tool row
 (Open Items).
 
 Run `route10` (RTL of commit 3cc0c0b, with the plain AO22 mode
@@ -80,6 +83,22 @@ clean build of commit 9a404e9 (folder `build/flow`), the views that its
 clock pin with the controller included, in each of func, shift and capture
 at SS and FF.
 
+## Release 1.1
+
+Release 1.1 is tagged `v1.1`, on the commit that records it. Its RTL,
+constraints, flow, bench and sign-off configuration are those of commit
+37f969b; later commits change documents, run records and `signoff/pending`
+only. The layout is route13's. The release is **not signed off** by the
+release bars: `signoff run --release` on route13's database gave SIGNOFF
+FAIL (28 passed; failed: rtl), where the same check passed in the run that
+gave SIGNOFF PASS (28 passed) and in three runs of its own (Open Items,
+the tool row). Every project check passed on the same database,
+the routed controllers' simulation with no runt at any of 1,280 mode
+changes per corner included. It was not made by one uninterrupted `make
+signoff` from a clean checkout (Open Items). Listed misses: the `rtl`
+verdict, the single clean run, and the 30 ps insertion margin (326.3 ps
+against 320).
+
 ## Release 1.0
 
 Release 1.0 is commit 8b6bb00 (tag `v1.0`). `make signoff`, views included,
@@ -112,8 +131,9 @@ of 226.476 x 163.080 µm (36,934 µm²) and a core of 222.156 x 158.760 µm
 
 ## Open Items
 
-The items below are open. `signoff/pending` has no row: sign-off and every
-project check pass on route13 at commit 37f969b.
+The items below are open. `signoff/pending` has one row, a tool row for
+sign-off's `rtl` check; every project check passes on route13 at commit
+37f969b.
 
 - **No single clean run of the release.** Release 1.1 rests on two runs of
   one layout: route13, the clean `make signoff` of commit 9a404e9, which
@@ -126,15 +146,19 @@ project check pass on route13 at commit 37f969b.
   its detailed routes and the ECO's reroute of every signal net about two
   hours each, against 49 minutes for route9's reroute), which is as long as
   a working session; it has to start first in a session and run alone.
-- **Sign-off's `rtl` verdict varied on one database.** The first sign-off
-  of route13 at 37f969b, which ran beside route14's flow, failed `rtl`:
-  1,661 of 12,476 registers' next states and s_axi_wready differed, with
-  758 registers of the RTL and 237 of the netlist left without a partner.
-  The same check passed 7 of 7 items alone on the same database, on the
-  base layout and on the synthesised netlist, and in the second whole
-  sign-off, which ran alone. equiv, a full proof of the final netlist
-  against the synthesised one, passed in both whole runs. The cause of the
-  first verdict was not found (`runs/route13.rst`).
+- **Sign-off's `rtl` verdict varies on one database (tool).** On route13's
+  final database at commit 37f969b, with unchanged inputs, the register
+  comparison with the RTL passed in four runs (the whole sign-off run alone,
+  and `--only rtl` on the final database, its base layout and its
+  synthesised netlist, 7 of 7 items each) and failed in two (the first
+  whole sign-off, beside route14's flow, and `signoff run --release`,
+  alone). Both failures list the same points: u_farrow0 to u_farrow2's
+  select_q "differ", then 1,654 to 1,661 registers, s_axi_wready and 40
+  macro inputs, with 758 registers of the RTL and 237 of the netlist left
+  without a partner. equiv, a full proof of the final netlist against the
+  synthesised one, passed in every run, and with `--only rtl` on the
+  final database it stands in. No own check was written; the cause in the
+  tool was not found (`runs/route13.rst`).
 - **Insertion margin.** On route13's final layout, the signed-off one, the
   worst insertion is 326.3 ps (clk_est, shift, SS), within the 350 ps limit
   but 6.3 ps short of the 30 ps margin that the trees keep (335.8 ps on its
