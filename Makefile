@@ -123,12 +123,28 @@ test-checks-placed:
 	$(CLEAN_MAKE) bash tests/checks/floorplan.sh $(BASE_RESULTS)
 	$(CLEAN_MAKE) bash tests/checks/scan_shift.sh $(PLACED_ODB)
 
-# The base variant's SPEF predates the ECO, so it is the stale parasitics case
-test-checks-routed:
+# The base variant's SPEF predates the ECO, so it is the stale parasitics
+# case. The five scripts use work folders of their own, so they run side by
+# side under make -j.
+ROUTED_TESTS = test-routed-clocks test-routed-floorplan test-routed-scan test-routed-occ test-routed-switch
+
+.PHONY: $(ROUTED_TESTS)
+
+test-checks-routed: $(ROUTED_TESTS)
+
+test-routed-clocks:
 	$(CLEAN_MAKE) bash tests/checks/clock_report.sh $(FINAL_ODB) $(BASE_RESULTS)/6_final.spef
+
+test-routed-floorplan:
 	$(CLEAN_MAKE) bash tests/checks/floorplan.sh $(BASE_RESULTS) $(FINAL_ODB)
+
+test-routed-scan:
 	$(CLEAN_MAKE) bash tests/checks/scan_shift.sh --simulate $(FINAL_ODB)
+
+test-routed-occ:
 	$(CLEAN_MAKE) bash tests/checks/occ_netlist.sh $(FINAL_ODB) $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef
+
+test-routed-switch:
 	$(CLEAN_MAKE) bash tests/checks/switch_timing.sh $(FINAL_ODB) $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef \
 	  $(BASE_RESULTS)/6_final.spef
 
@@ -138,10 +154,12 @@ test-checks-routed:
 # The ECO is a variant of its own. It repairs shift-mode hold, then buffers
 # the output ports and repairs the functional mode, both on parasitics
 # extracted from the routed block. The functional step routes every signal
-# net again from its kept guides (clock wires stay): on route8, routing only
-# the changed nets left 2,397 violations, and routing all signal nets none. A
-# last step repairs slew and timing again on parasitics extracted from the
-# ECO's own routes. The flow's final report and GDS then run on the result.
+# net again from its kept guides (clock wires stay): routing only the nets
+# that it changed, the router stopped on pins of unchanged flip-flops far
+# from the changes in three attempts (runs/route16.rst), and on route8 it
+# left 2,397 violations. A last step repairs slew and timing again on
+# parasitics extracted from the ECO's own routes, and routes only the nets
+# that it changes. The flow's final report and GDS then run on the result.
 BASE_RESULTS    = $(FLOW_WORK)/results/asap7/astilbe_tical/base
 RESULTS         = $(FLOW_WORK)/results/asap7/astilbe_tical/eco
 ECO_HOLD_MARGIN = 5
@@ -230,8 +248,11 @@ VIEWS_RUN       = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                   WORK_HOME=$(abspath $(VIEWS))/work NUM_CORES=$(VIEWS_THREADS) \
                   VIEWS_ODB=$(abspath $(RESULTS))/6_final.odb \
                   VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_WORK=$(abspath $(VIEWS))/work
+# The layout views and each mode and corner's SDC and model are independent
+# sessions, so they run side by side: seven at two threads each.
+VIEWS_PARTS     = layout $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)-$(corner)))
 
-.PHONY: views check-views signoff check-scan
+.PHONY: views check-views signoff check-scan views-parts $(addprefix views-part-,$(VIEWS_PARTS))
 
 check-scan:
 	$(CLEAN_MAKE) bash scripts/scan_shift_sim.sh $(PLACED_ODB)
@@ -245,18 +266,21 @@ $(VIEWS)/MANIFEST: $(RESULTS)/6_final.gds $(VIEWS_SCRIPTS)
 	for corner in $(VIEWS_CORNERS); do \
 	  cp $(RESULTS)/6_final.spef $(VIEWS)/astilbe_tical_$$corner.spef || exit 1; \
 	done
-	$(VIEWS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout
-	for corner in $(VIEWS_CORNERS); do \
-	  for mode in $(VIEWS_MODES); do \
-	    for step in sdc model; do \
-	      $(VIEWS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/views_$$step.tcl \
-	        RUN_LOG_NAME_STEM=views_$${step}_$${mode}_$$corner \
-	        VIEWS_MODE=$$mode VIEWS_CORNER=$$corner || exit 1; \
-	    done; \
-	  done; \
-	done
+	$(MAKE) --no-print-directory --output-sync=target -j $(words $(VIEWS_PARTS)) views-parts
 	$(CLEAN_MAKE) bash flow/views_manifest.sh $(VIEWS) $(RESULTS) > $(VIEWS)/work/MANIFEST
 	mv $(VIEWS)/work/MANIFEST $(VIEWS)/MANIFEST
+
+views-parts: $(addprefix views-part-,$(VIEWS_PARTS))
+
+views-part-layout:
+	$(VIEWS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout
+
+$(addprefix views-part-,$(filter-out layout,$(VIEWS_PARTS))): views-part-%:
+	for step in sdc model; do \
+	  $(VIEWS_RUN) run RUN_SCRIPT=$(CURDIR)/flow/views_$$step.tcl \
+	    RUN_LOG_NAME_STEM=views_$${step}_$(subst -,_,$*) \
+	    VIEWS_MODE=$(word 1,$(subst -, ,$*)) VIEWS_CORNER=$(word 2,$(subst -, ,$*)) || exit 1; \
+	done
 
 # Needs sign-off's report of the same database
 check-views:
@@ -271,22 +295,22 @@ SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 
 SIGNOFF_SPEF   = build/signoff/astilbe_tical/parasitics
-CHECK_JOBS    ?= 4
+CHECK_JOBS    ?= 7
 PROJECT_CHECKS = check-clocks check-slvt check-final-floorplan check-final-scan check-occ \
                  check-reset check-occ-netlist check-switch-timing check-views
 
 .PHONY: project-checks $(PROJECT_CHECKS) check-clocks check-slvt check-final-floorplan \
         check-final-scan check-occ-netlist check-switch-timing
 
-# The project's checks run whatever the verdict, side by side, and their
-# bad-input tests follow, because those reuse the checks' own work folders.
-# The target fails if sign-off or any of them failed.
+# The project's checks and the bad-input tests of those that read the routed
+# block run whatever the verdict, side by side (each in its own work
+# folder), once sign-off has extracted the parasitics that they read. The
+# target fails if sign-off or any of them failed.
 signoff: views
 	$(SIGNOFF_RUN) signoff/astilbe_tical.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > build/signoff_status
-	$(MAKE) --output-sync=target -k -j $(CHECK_JOBS) project-checks; echo $$? > build/checks_status
-	$(MAKE) test-checks-routed; echo $$? >> build/checks_status
-	@echo "sign-off status $$(cat build/signoff_status), project checks status" $$(cat build/checks_status)
-	test "$$(cat build/signoff_status) $$(cat build/checks_status | tr '\n' ' ')" = "0 0 0 "
+	$(MAKE) --output-sync=target -k -j $(CHECK_JOBS) project-checks test-checks-routed; echo $$? > build/checks_status
+	@echo "sign-off status $$(cat build/signoff_status), project checks status $$(cat build/checks_status)"
+	test "$$(cat build/signoff_status) $$(cat build/checks_status)" = "0 0"
 
 project-checks: $(PROJECT_CHECKS)
 

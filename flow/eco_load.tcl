@@ -114,6 +114,26 @@ proc eco_neighbours {changed} {
   return [dict values $found]
 }
 
+# Distance in um, in x and y, from an instance to the nearest changed cell
+proc eco_nearest_change {inst changed} {
+  set box  [$inst getBBox]
+  set dbu  [[ord::get_db_block] getDefUnits]
+  set best {}
+  foreach other $changed {
+    set obox [$other getBBox]
+    set dx [expr {max(0, max([$obox xMin] - [$box xMax], [$box xMin] - [$obox xMax]))}]
+    set dy [expr {max(0, max([$obox yMin] - [$box yMax], [$box yMin] - [$obox yMax]))}]
+    if {$best eq "" || $dx + $dy < [lindex $best 0] + [lindex $best 1]} {
+      set best [list $dx $dy [$other getName]]
+    }
+  }
+  if {$best eq ""} {
+    return "no changed cell"
+  }
+  lassign $best dx dy name
+  return [format "%.2f um in x, %.2f um in y from %s" [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] $name]
+}
+
 # Every other wire stays as routed. Nets whose pins changed, and the nets of
 # moved or resized cells and of their neighbours, lose their wires. Global
 # routing guides the changed nets again from the incremental state that the
@@ -156,23 +176,55 @@ proc eco_route_changed {changed detail} {
   # ECO_REROUTE_SIGNAL = 1: every signal net loses its wires and the
   # detailed router routes them all again from their kept guides; clock nets
   # keep theirs. On route8, where routing only the changed nets left 2,397
-  # violations, this routed with none in 59 minutes (36 GB).
-  if {[info exists ::env(ECO_REROUTE_SIGNAL)] && $::env(ECO_REROUTE_SIGNAL) == 1} {
-    set destroyed 0
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
+  # violations, this routed with none in 59 minutes (36 GB). With 0, only
+  # the nets above are routed; if the router stops three times on pins
+  # without access, or ends with violations, every signal net is routed
+  # again.
+  set everything [expr {[info exists ::env(ECO_REROUTE_SIGNAL)] && $::env(ECO_REROUTE_SIGNAL) == 1}]
+  if {$everything} {
+    eco_unroute_signal_nets
+  }
+  set left [eco_detailed_route $changed [expr {$everything ? 4 : 3}]]
+  if {$left != 0 && !$everything} {
+    if {$left < 0} {
+      utl::warn FLW 960 "the route of the changed nets stopped on pins without access points; every signal net is routed again"
+    } else {
+      utl::warn FLW 960 "the route of the changed nets left $left violations; every signal net is routed again"
     }
-    utl::info FLW 956 "every signal net routed again ($destroyed had wires)"
+    eco_unroute_signal_nets
+    set left [eco_detailed_route $changed 4]
+  }
+  if {$left != 0} {
+    error "ECO detailed route: [expr {$left < 0 ? {pins without access points} : "$left violations"}] left"
   }
 
-  # A pin whose neighbour changed can lose its access points while its net
-  # keeps the old wire (DRT-1231). Such nets lose their wires too, and the
-  # detailed router runs again.
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
+
+proc eco_unroute_signal_nets {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 956 "every signal net routed again ($destroyed had wires)"
+}
+
+# Runs the detailed router, up to a number of attempts, and returns the
+# violations that its last iteration left, or -1 if every attempt stopped on
+# a pin without access points. With kept wires the router can stop on a pin
+# that has no access point in one of its work areas (DRT-1231), also on
+# unchanged cells far from any change: on route15's functional step, SE, SI
+# and D pins of scan flip-flops 12 to 60 um from the nearest changed cell
+# (runs/route16.rst). That pin's net loses its wires too, and the router
+# runs again.
+proc eco_detailed_route {changed attempts} {
   set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
       detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
@@ -180,10 +232,14 @@ proc eco_route_changed {changed detail} {
     } message]
     set output [utl::teeStringEnd]
     if {!$failed} {
-      break
+      set counts [regexp -all -inline {Number of violations = (\d+)} $output]
+      if {$counts eq ""} {
+        error "ECO detailed route: the router printed no count of violations"
+      }
+      return [lindex $counts end]
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$attempt == 4 || $pins eq ""} {
+    if {$pins eq ""} {
       error $message
     }
     foreach {line pin} $pins {
@@ -199,15 +255,12 @@ proc eco_route_changed {changed detail} {
       if {$inst eq "NULL"} {
         error "DRT-1231 names $pin, whose instance is not in the block"
       }
-      set net   [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      utl::info FLW 954 "attempt $attempt: [$net getName] routed again for $pin"
+      utl::info FLW 954 "attempt $attempt: [$net getName] routed again for $pin, [eco_nearest_change $inst $changed]"
     }
   }
-
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
+  return -1
 }

@@ -51,7 +51,14 @@ synthesised netlist passes 7 of 7 items (`runs/route15.rst`, Register
 Comparison). Run `route15`, the clean build of d226ea1 alone at 12 threads,
 reached the ECO's functional step in 2 h 56 min and was stopped there,
 because the whole target could not end within the working session; its
-layout has no sign-off yet (Open Items).
+layout has no sign-off yet (Open Items). Run `route16` tried three times
+to let that step route only the nets that it changes; each attempt was
+stopped by the detailed router on a pin of an unchanged scan flip-flop,
+12 to 60 µm from any change (`DRT-1231`), so the step keeps its reroute of
+every signal net (`runs/route16.rst`). The views and the project checks
+now run side by side: on route13's final database the views took 2 min
+31 s instead of 18 min, and the project checks with the bad-input tests
+14 min instead of 57.
 
 Run `route10` (RTL of commit 3cc0c0b, with the plain AO22 mode
 multiplexer) is the earlier signed-off layout; on it the routed
@@ -154,7 +161,13 @@ check passes on route13 at commit 37f969b.
   target takes about seven hours, more than a working session allows. The
   ECO's functional step routes every signal net again, and each slew round
   runs the detailed router over the whole die for a few nets (58 min for
-  44 nets in route13's first round).
+  44 nets in route13's first round). A route of the changed nets only
+  stopped on pins of unchanged flip-flops far from the changes in three
+  attempts (route16), so the functional step cannot yet route only what
+  it changed. With the views and project checks side by side, the whole
+  target is estimated at about 6 h 55 min at route15's pace (base layout
+  2 h 51 min, ECO about 3 h, views 3 min, sign-off about 55 min, checks
+  14 min).
 - **Register comparison in a whole run (`rtl`).** On route13 the check's
   verdict varied with the load on the machine (4 passes, 2 failures on the
   same inputs). d226ea1 leaves no netlist register without a name, but the
@@ -225,13 +238,15 @@ final`), runs the ECO stage (`make eco`), writes the hand-off views into
 `build/views` (`make views`: GDS, LEF, the netlist with and without
 physical cells, SPEF per corner, and a standalone SDC and a Liberty model
 for each mode and corner, listed in `build/views/MANIFEST`), runs the whole
-sign-off and then the project's own checks side by side: the clock report
-on sign-off's SPEF, the SLVT share, the floorplan and scan check, the scan
+sign-off and then the project's own checks side by side with the
+bad-input tests that need the ECO database (`make test-checks-routed`,
+`runs/checks.rst`), seven jobs at a time: the clock report on sign-off's
+SPEF, the SLVT share, the floorplan and scan check, the scan
 shift simulation, the OCC simulations of `rtl/occ.sv` and of the routed
 controllers, the timing of the mode switches' enables
 (`scripts/switch_timing.sh`), the four-state reset simulation and the view check (`make
-check-views`). The bad-input tests that need the ECO database follow (`make
-test-checks-routed`, `runs/checks.rst`). In route9 the whole target took
+check-views`). The seven view sessions run side by side at two threads
+each. In route9 the whole target took
 4 h 20 min at 8 threads: the flow to GDS 87 minutes, the ECO about two
 hours (its reroute of every signal net 49 minutes), the views 15 minutes,
 sign-off 33 minutes, and the project's checks the rest. Detailed routing
@@ -240,7 +255,8 @@ With the mode switch the whole target takes about eight hours: route13
 reached sign-off after 6 h 54 min, its base detailed route and the ECO's
 reroute taking about two hours each, and route14 was as slow alone; start it
 first in a working session. At 12 threads alone, route15 reached the base
-layout's GDS in 2 h 51 min (`runs/route15.rst`), and the whole target is
-estimated at about seven hours. Other targets: `make
+layout's GDS in 2 h 51 min (`runs/route15.rst`); with the views and
+checks side by side (`runs/route16.rst`) the whole target is estimated at
+about 6 h 55 min. Other targets: `make
 synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make
 final`, `make eco`, `make views`, `make check-floorplan`, `make picture`.
