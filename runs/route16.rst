@@ -90,3 +90,37 @@ two timing derates of the register file macro in another order. Every
 project check passed and every bad-input case failed as expected; the scan
 shift simulation (Verilator build 413 s, simulation 301 s) is the longest
 job.
+
+A Wider First Hold Margin
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slew round that changes a cell runs the detailed router over the whole
+die (58 minutes for route13's first round). route13's first round added two
+shift-mode hold buffers, two functional hold buffers, a buffer from
+``repair_design`` and far-load buffers on test_mode and one other net. A
+trial therefore repaired the shift and functional steps to a hold margin of
+10 ps instead of 5, and ran the far-load buffers (``eco_far_loads.tcl``) in
+the functional step as well, so that the reroute would leave the first
+round nothing to do. It ran as ``make signoff`` on route15's base layout,
+alone at 12 threads, from 21:56 on 25 December:
+
+================================  ===============================  ===============================
+Step                              route15 (5 ps)                   Trial (10 ps, far loads)
+================================  ===============================  ===============================
+Shift step                        20 hold buffers                  97 hold buffers
+Functional step                   25 slew buffers, 17 hold         25 slew buffers, far-load
+                                  buffers, 58 cells in all         buffers on test_mode and one
+                                                                   other net, 58 hold buffers, 101
+                                                                   cells in all
+Reroute of every signal net       first iteration 31 min           1 h 15 min with pin access:
+                                  (stopped)                        28,862 -> 2,788 -> 1,650 -> 28
+                                                                   -> 4 -> 1 -> 1 -> 0, peak 37.6 GB
+Flow's timer after the step       not reached                      setup +9.05 ps, hold +10.20 ps
+First slew round                  not reached                      one shift-mode hold buffer, five
+                                                                   slew buffers on three nets: six
+                                                                   cells, so the round still routes
+================================  ===============================  ===============================
+
+The first round still changed cells, so its detailed route was not saved,
+and the trial cost 77 shift-mode and 41 functional hold buffers more. The
+change is not kept; the flow repairs to 5 ps in every step as before.
