@@ -124,3 +124,24 @@ First slew round                  not reached                      one shift-mod
 The first round still changed cells, so its detailed route was not saved,
 and the trial cost 77 shift-mode and 41 functional hold buffers more. The
 change is not kept; the flow repairs to 5 ps in every step as before.
+
+The trial's ECO gives the pace of the stage alone at 12 threads, route
+of the changed nets in a slew round included:
+
+================================  ==============================================
+Step                              Wall time
+================================  ==============================================
+Shift step                        2 min (extraction of the base layout, 3 min,
+                                  reused from the first start)
+Functional step                   85 min, of it the reroute 75 min
+First slew round                  45 min: hold step 4 min, slew step 41 min with
+                                  a route of 56 nets in 31 min 45 s (232 -> 16
+                                  -> 1 -> 1 -> 0), no DRT-1231
+Second slew round                 8 min, no cell changed
+Final report and GDS              9 min
+ECO in all                        2 h 29 min
+================================  ==============================================
+
+With route15's 2 h 51 min to the base layout's GDS, the views and checks
+side by side and sign-off at about 55 minutes, the whole target comes to
+about 6 h 35 min on this machine alone.

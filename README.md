@@ -165,9 +165,9 @@ check passes on route13 at commit 37f969b.
   stopped on pins of unchanged flip-flops far from the changes in three
   attempts (route16), so the functional step cannot yet route only what
   it changed. With the views and project checks side by side, the whole
-  target is estimated at about 6 h 55 min at route15's pace (base layout
-  2 h 51 min, ECO about 3 h, views 3 min, sign-off about 55 min, checks
-  14 min).
+  target is estimated at about 6 h 35 min alone at 12 threads (base
+  layout 2 h 51 min in route15, ECO 2 h 29 min in route16, views 3 min,
+  sign-off about 55 min, checks 14 min).
 - **Register comparison in a whole run (`rtl`).** On route13 the check's
   verdict varied with the load on the machine (4 passes, 2 failures on the
   same inputs). d226ea1 leaves no netlist register without a name, but the
@@ -256,7 +256,8 @@ reached sign-off after 6 h 54 min, its base detailed route and the ECO's
 reroute taking about two hours each, and route14 was as slow alone; start it
 first in a working session. At 12 threads alone, route15 reached the base
 layout's GDS in 2 h 51 min (`runs/route15.rst`); with the views and
-checks side by side (`runs/route16.rst`) the whole target is estimated at
-about 6 h 55 min. Other targets: `make
+checks side by side and the ECO at route16's 2 h 29 min
+(`runs/route16.rst`) the whole target is estimated at about 6 h 35 min.
+Other targets: `make
 synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make
 final`, `make eco`, `make views`, `make check-floorplan`, `make picture`.
