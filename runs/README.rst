@@ -35,7 +35,7 @@ route12    dc7e986   detailed route   n/a       n/a        n/a        0         
 route13    dc7e986   sign-off         +3.8      0          +3.4       0         0      107,590 placed cells, PASS
 route14    dc7e986   detailed route   n/a       n/a        n/a        0         n/a    stopped, same as route13
 route15    dc7e986   ECO route        n/a       n/a        n/a        0         0      stopped for time, base layout
-route16    dc7e986   ECO route        n/a       n/a        n/a        0         n/a    stopped, DRT-1231 on kept nets
+route16    dc7e986   sign-off         n/a       n/a        n/a        0         0      ECO trials; record fails only
 =========  ========  ===============  ========  =========  =========  ========  =====  ===========================
 
 Runs marked tree ran on the working tree while the units were being
@@ -53,7 +53,9 @@ failed on the unlisted mode switch latches; its figures are those of the
 sign-off of commit 37f969b on its build folder. route15 is the clean build of commit d226ea1,
 which changes synthesis only; its DRC figure is that of the base layout's
 detailed route. route16 runs the ECO's functional step on route15's base
-layout with a route of the changed nets only, in three attempts. route4 to route6 start
+layout with a route of the changed nets only, in three attempts, and then
+the whole ECO and sign-off with a wider first hold margin that is not kept;
+its sign-off failed only ``record``, whose figures are route13's. route4 to route6 start
 from the route3 placement and differ from it in
 their clock hooks, the repair after global routing and the ECO. The flow
 settings of each run are those of the commit named in its record.

@@ -145,3 +145,16 @@ ECO in all                        2 h 29 min
 With route15's 2 h 51 min to the base layout's GDS, the views and checks
 side by side and sign-off at about 55 minutes, the whole target comes to
 about 6 h 35 min on this machine alone.
+
+The trial's ``make signoff`` went on to views and the whole sign-off
+(``-j 12``, alone, 00:28 to 01:15 on 26 December). Sign-off gave SIGNOFF
+FAIL with 28 checks passed and one failed, ``record``: the synthesised
+cell count (96,438 against 98,867) and the count of excepted endpoints
+(20,380 against 20,420) differ from route13's figures in
+``runs/signoff.csv``, as the netlist of commit d226ea1 does; a run with
+``--record`` writes the new figures. ``rtl`` passed 7 of 7 items in
+2,732 s; slack (63 of 63), electrical (19 of 19), drc, lvs, gatesim (24 of
+24), mutants, coverage and the scan checks passed. This is the first
+sign-off of a layout of d226ea1 after the ECO; the layout carries the 10 ps
+trial margin, which the flow does not keep. The project checks had not
+ended when this record was written.

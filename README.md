@@ -58,7 +58,10 @@ stopped by the detailed router on a pin of an unchanged scan flip-flop,
 every signal net (`runs/route16.rst`). The views and the project checks
 now run side by side: on route13's final database the views took 2 min
 31 s instead of 18 min, and the project checks with the bad-input tests
-14 min instead of 57.
+14 min instead of 57. The ECO and sign-off of route16 on route15's base
+layout (with a wider first hold margin, not kept) gave 28 checks passed
+and `record` failed, on the synthesised cell count that d226ea1 changes;
+`rtl` passed in 2,732 s.
 
 Run `route10` (RTL of commit 3cc0c0b, with the plain AO22 mode
 multiplexer) is the earlier signed-off layout; on it the routed
