@@ -156,5 +156,10 @@ cell count (96,438 against 98,867) and the count of excepted endpoints
 2,732 s; slack (63 of 63), electrical (19 of 19), drc, lvs, gatesim (24 of
 24), mutants, coverage and the scan checks passed. This is the first
 sign-off of a layout of d226ea1 after the ECO; the layout carries the 10 ps
-trial margin, which the flow does not keep. The project checks had not
-ended when this record was written.
+trial margin, which the flow does not keep. The project checks then ran
+seven at a time until the working session ended at 01:15: four of the nine
+had ended, and passed (four-state reset simulation, SLVT share 6.35%, the
+clock controllers' RTL simulation, final floorplan at 56.1% after
+placement). The clock report, the routed scan shift, the routed
+controllers' simulation, the mode switch timing and the views' check had
+not ended and have no result for this layout.
