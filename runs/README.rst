@@ -55,7 +55,10 @@ which changes synthesis only; its DRC figure is that of the base layout's
 detailed route. route16 runs the ECO's functional step on route15's base
 layout with a route of the changed nets only, in three attempts, and then
 the whole ECO and sign-off with a wider first hold margin that is not kept;
-its sign-off failed only ``record``, whose figures are route13's. route4 to route6 start
+its sign-off failed only ``record``, whose figures are route13's. route17 is
+the release build of commit d66edd9, one ``make signoff SIGNOFF_FLAGS=--record``
+from a clean clone, alone; until its sign-off has ended its slack figures
+are the ECO's own timer's. route4 to route6 start
 from the route3 placement and differ from it in
 their clock hooks, the repair after global routing and the ECO. The flow
 settings of each run are those of the commit named in its record.
@@ -90,5 +93,7 @@ Records
 .. include:: route15.rst
 
 .. include:: route16.rst
+
+.. include:: route17.rst
 
 .. include:: checks.rst

@@ -80,7 +80,7 @@ Insertion is in ps, the largest of each mode and corner, and skew the
 largest of the four domains.
 
 Insertion Analysis
-^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~
 
 The latest sink of the worst row (clk_est, shift, SS) is the read clock of
 u_cov's macro at 330.7 ps. Its clock path on the flow's parasitics splits as

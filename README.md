@@ -61,7 +61,11 @@ now run side by side: on route13's final database the views took 2 min
 14 min instead of 57. The ECO and sign-off of route16 on route15's base
 layout (with a wider first hold margin, not kept) gave 28 checks passed
 and `record` failed, on the synthesised cell count that d226ea1 changes;
-`rtl` passed in 2,732 s.
+`rtl` passed in 2,732 s. Run `route17`, the release build of commit
+d66edd9 (one `make signoff SIGNOFF_FLAGS=--record` from a clean clone,
+alone at 12 threads), reached its base layout in 2 h 37 min and the end of
+the ECO in 2 h 44 min more, with no routing violation (`runs/route17.rst`);
+its sign-off and project checks are recorded there once they have ended.
 
 Run `route10` (RTL of commit 3cc0c0b, with the plain AO22 mode
 multiplexer) is the earlier signed-off layout; on it the routed
