@@ -36,6 +36,7 @@ route13    dc7e986   sign-off         +3.8      0          +3.4       0         
 route14    dc7e986   detailed route   n/a       n/a        n/a        0         n/a    stopped, same as route13
 route15    dc7e986   ECO route        n/a       n/a        n/a        0         0      stopped for time, base layout
 route16    dc7e986   sign-off         n/a       n/a        n/a        0         0      ECO trials; record fails only
+route17    dc7e986   sign-off         +9.2      0          +5.6       0         0      106,298 placed cells, PASS
 =========  ========  ===============  ========  =========  =========  ========  =====  ===========================
 
 Runs marked tree ran on the working tree while the units were being
@@ -57,8 +58,7 @@ layout with a route of the changed nets only, in three attempts, and then
 the whole ECO and sign-off with a wider first hold margin that is not kept;
 its sign-off failed only ``record``, whose figures are route13's. route17 is
 the release build of commit d66edd9, one ``make signoff SIGNOFF_FLAGS=--record``
-from a clean clone, alone; until its sign-off has ended its slack figures
-are the ECO's own timer's. route4 to route6 start
+from a clean clone, alone. route4 to route6 start
 from the route3 placement and differ from it in
 their clock hooks, the repair after global routing and the ECO. The flow
 settings of each run are those of the commit named in its record.

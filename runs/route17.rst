@@ -43,6 +43,15 @@ Slew round 2                    25 min        no change       8 min, no change  
 ECO report and GDS              not recorded  not recorded    9 min (route16)         8 min 2 s
 ECO in all                      118 min       not recorded    2 h 29 min (route16)    2 h 44 min 31 s (04:24:19 to
                                                                                       07:08:50)
+Views                           15 min with   not recorded    not run                 4 min 7 s
+                                the report
+Sign-off                        33 min        62 min alone    47 min (route16)        50 min 53 s
+                                              (37f969b)
+Project checks                  not recorded  about 13 min    not ended (route16)     18 min 15 s, with the bad-input
+                                              and 44 min of                           tests
+                                              tests
+Whole target                    4 h 20 min    no single run   none                    6 h 35 min 18 s (01:46:48 to
+                                                                                      08:22:06)
 ==============================  ============  ==============  ======================  ====================================
 
 The base flow took 2 h 37 min against route15's 2 h 51 min for the same
@@ -79,8 +88,67 @@ So in a slew round the router's retry on the stopping pin's net served, as
 it did not in route16's functional step, where 492 to about 14,000 nets had
 lost their wires.
 
-Sign-off
-~~~~~~~~
+Sign-off and Project Checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The views were written from 07:08:50 and sign-off started at about 07:13;
-its result and the project checks' are added below when they end.
+The views were written from 07:08:50 to 07:12:57 (seven sessions side by
+side). Sign-off (``-j 12``) then ran 50 min 53 s and gave SIGNOFF PASS: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record (the run
+renewed ``runs/signoff.csv``). ``rtl`` passed 7 of 7 items in 3,035 s,
+every netlist register paired by name and the same 2 of 39,309 points on
+random cycles (u_coef_post.a_square_q[40] and b_square_q[40], Verification
+in the specification). The project checks and the bad-input tests of the
+routed block then ran seven at a time for 18 min 15 s and all passed;
+``make signoff`` ended at 08:22:06 with both statuses 0. The whole target took 6 h 35 min
+18 s.
+
+=================================  ===================================================================
+Check                              Result on route17's final layout
+=================================  ===================================================================
+sign-off                           SIGNOFF PASS, 28 passed; setup +9.19 ps (func and capture, SS),
+                                   hold +5.56 ps (shift, FF), slack 63 of 63 items, electrical 19 of
+                                   19, gatesim 24 of 24, rtl 7 of 7 (3,035 s)
+``scripts/clock_report.sh``        24 of 24 rows pass; worst insertion 340.2 ps (clk_est, shift, SS),
+                                   worst skew 73.7 ps (clk_est, func, SS)
+``scripts/occ_netlist_sim.sh``     PASS at SS and FF: 240 of 240 captures right, test entries 160 of
+                                   160, exits 160 of 160, no runt at any of 1,280 mode changes
+``scripts/switch_timing.sh``       PASS: 32 of 32, worst setup 163.3 ps (u_occ_smp functional arm,
+                                   SS), worst hold 21.2 ps (u_tmux_fec test arm, FF)
+``scripts/slvt_share.tcl``         PASS: 6,736 of 105,917 cells SLVT, 6.36%
+``scripts/scan_shift_sim.sh``      PASS: 8 of 8 chains, 12,005 scan flip-flops
+``scripts/check_floorplan.tcl``    PASS: 51.9% utilisation at the floorplan, 0 failures
+``scripts/check_views.sh``         PASS: 6 of 6 mode and corner pairs within 1 ps of sign-off
+``scripts/occ_sim.sh``             PASS
+``scripts/reset_x_sim.sh``         PASS
+``make test-checks-routed``        every bad input as expected
+=================================  ===================================================================
+
+Against route13, the layout of release 1.1:
+
+=================================  ====================  ====================
+Figure                             route13               route17
+=================================  ====================  ====================
+Setup slack, SS                    +3.80 ps              +9.19 ps
+Hold slack, FF                     +3.40 ps (shift)      +5.56 ps (shift)
+Worst insertion delay              326.3 ps              340.2 ps
+Worst skew                         65.9 ps               73.7 ps
+SLVT share                         6.81%                 6.36%
+Synthesised cells                  98,867                96,438
+Placed cells (sign-off)            107,590               106,298
+Wire length                        630,961 µm            631,279 µm
+Power at TT, IR drop               96.8 mW, 2.51%        96.9 mW, 2.51%
+Routed controllers' runts          0 of 1,280            0 of 1,280
+``rtl`` in a whole run             pass and fail         pass (3,035 s)
+Whole target in one run            none                  6 h 35 min, alone
+=================================  ====================  ====================
+
+The worst insertion rose by 13.9 ps on the new netlist and stays within
+the 350 ps limit, 20.2 ps short of the 30 ps margin (320 ps) that the
+trees keep; where it went on this layout was not analysed.
+
+Release Run
+~~~~~~~~~~
+
+``signoff run signoff/astilbe_tical.toml --release -j 12`` started on the
+same database at 08:23:23, alone, with its own output folder
+(``build/signoff/release``) and the renewed ``runs/signoff.csv``.
