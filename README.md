@@ -35,8 +35,9 @@ once it has ended, and release 1.2 waits for it.
 
 Commit d226ea1 maps every memory to registers before synthesis, so that
 every register of the netlist has the name of its RTL bit and sign-off's
-register comparison (`rtl`) pairs registers without its time-limited
-search. On route13's netlist, whose ten registers had only a number, the
+register comparison (`rtl`) pairs each of them by name; its search, which
+has a wall-clock limit, is left with the 275 RTL register bits that
+synthesis removes and the constants. On route13's netlist, whose ten registers had only a number, the
 check's verdict varied between whole runs of the same inputs. On the
 netlist of d226ea1 it passed in each of the three whole runs so far
 (route15's base layout, route16, route17) with every netlist register
