@@ -138,8 +138,9 @@ Placed cells (sign-off)            107,590               106,298
 Wire length                        630,961 µm            631,279 µm
 Power at TT, IR drop               96.8 mW, 2.51%        96.9 mW, 2.51%
 Routed controllers' runts          0 of 1,280            0 of 1,280
-``rtl`` in a whole run             pass and fail         pass (3,035 s)
+``rtl`` in a whole run             pass and fail         pass (3,035 and 3,234 s)
 Whole target in one run            none                  6 h 35 min, alone
+``--release``                      FAIL on rtl           PASS, 29 passed
 =================================  ====================  ====================
 
 The worst insertion rose by 13.9 ps on the new netlist and stays within
@@ -151,4 +152,9 @@ Release Run
 
 ``signoff run signoff/astilbe_tical.toml --release -j 12`` started on the
 same database at 08:23:23, alone, with its own output folder
-(``build/signoff/release``) and the renewed ``runs/signoff.csv``.
+(``build/signoff/release``) and the renewed ``runs/signoff.csv``, and
+ended at 09:17 with SIGNOFF PASS: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults. ``record`` passed 19 of 19 items and
+``rtl`` 7 of 7 in 3,234 s, with the same 2 of 39,309 points on random
+cycles; slack 63 of 63, electrical 19 of 19, drc, lvs and gatesim (24 of
+24) passed as in the build's own sign-off.

@@ -28,10 +28,8 @@ of commit d66edd9 from a clean clone with an empty build folder, alone on
 the machine at 12 threads. It gave SIGNOFF PASS (28 checks passed), and
 every project check and every bad-input test of the routed block passed
 after it, the routed controllers' simulation included; the whole target
-took 6 h 35 min (`runs/route17.rst`).
-`signoff run --release` on the same database started at 08:23 with its
-own output folder; its verdict goes into `runs/route17.rst`, Release Run,
-once it has ended, and release 1.2 waits for it.
+took 6 h 35 min (`runs/route17.rst`). `signoff run --release` on the same database then gave SIGNOFF PASS (29
+passed, `record` and `rtl` included). This is release 1.2.
 
 Commit d226ea1 maps every memory to registers before synthesis, so that
 every register of the netlist has the name of its RTL bit and sign-off's
@@ -39,8 +37,8 @@ register comparison (`rtl`) pairs each of them by name; its search, which
 has a wall-clock limit, is left with the 275 RTL register bits that
 synthesis removes and the constants. On route13's netlist, whose ten registers had only a number, the
 check's verdict varied between whole runs of the same inputs. On the
-netlist of d226ea1 it passed in each of the three whole runs so far
-(route15's base layout, route16, route17) with every netlist register
+netlist of d226ea1 it passed in each of the four whole runs so far
+(route15's base layout, route16, route17 and its release run) with every netlist register
 paired by name and the same 2 of 39,309 points on random cycles, which
 the specification's Verification section lists with their reason.
 
@@ -58,11 +56,11 @@ plain AO22 mode multiplexer) the one before it, and run `route9` release
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off in every mode | SIGNOFF PASS | SIGNOFF PASS, 28 passed; `--release` not ended yet | route17, `make signoff` and release run | open (release bars) |
+| Sign-off in every mode | SIGNOFF PASS | SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed | route17, `make signoff` and release run | closed |
 | Setup, every mode, SS | no negative slack | +9.19 ps (func and capture) | route17, sign-off | closed |
 | Hold, every mode and corner | no negative slack | +5.56 ps (shift, FF) | route17, sign-off | closed |
 | Slew, capacitance, fanout | Liberty and SDC limits | every item passes | route17, sign-off `electrical` | closed |
-| Register comparison with the RTL | every register | 7 of 7 items in every whole run of d226ea1's netlist (3 runs; 3,035 s in route17), every netlist register paired by name, 2 of 39,309 points on random cycles | route15 base layout, route16, route17, sign-off `rtl` | closed |
+| Register comparison with the RTL | every register | 7 of 7 items in every whole run of d226ea1's netlist (4 runs; 3,035 and 3,234 s in route17), every netlist register paired by name, 2 of 39,309 points on random cycles | route15 base layout, route16, route17, sign-off `rtl` | closed |
 | Skew per domain and mode | at most 80 ps | 73.7 ps worst (clk_est, func, SS), 24 of 24 rows | route17, `scripts/clock_report.sh` on sign-off's SPEF | closed |
 | Insertion delay per domain and mode | at most 350 ps | 340.2 ps worst (clk_est, shift, SS) | route17, same | closed; the 30 ps margin is open |
 | SLVT share | at most 28% of cells | 6.36% (6,736 of 105,917 cells) | route17, `scripts/slvt_share.tcl` | closed |
@@ -89,6 +87,21 @@ renewed `runs/signoff.csv`. The clock figures are those of
 `scripts/clock_report.sh`, from the source port to every register and SRAM
 clock pin with the controller included, in each of func, shift and capture
 at SS and FF.
+
+## Release 1.2
+
+Release 1.2 is tagged `v1.2`, on the commit that records it. Its RTL,
+constraints, flow, bench and sign-off configuration are those of commit
+d66edd9; later commits change documents, run records and
+`runs/signoff.csv`, which the release build's `--record` renewed. The
+layout is route17's: one uninterrupted `make signoff SIGNOFF_FLAGS=--record`
+of d66edd9 from a clean clone with an empty build folder, alone, gave
+SIGNOFF PASS (28 passed) and every project check passed, and `signoff run
+--release` on its database gave SIGNOFF PASS (29 passed). Listed misses,
+none of them a sign-off bar: the 30 ps insertion margin (340.2 ps against
+320), the five-hour aim for the whole target (6 h 35 min), the functional
+ECO step's route of the changed nets only, and CI at about 30 minutes
+against 20 (Open Items).
 
 ## Release 1.1
 
