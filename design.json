@@ -94,14 +94,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=sample_path",
+      "+test=sample_path,clear_post",
       "+test=phases",
-      "+test=timing_phase",
+      "+test=timing_phase,timing_rate",
       "+test=carrier_phase",
-      "+test=interlock",
+      "+test=interlock,field_rewrite,repeat_lowered",
       "+test=reset_smp",
-      "+test=reset_est",
-      "+test=reset_cfg,reset_all",
+      "+test=reset_est,clear_latency",
+      "+test=reset_cfg,reset_all,coef_reset",
       "+test=tables",
       "+test=axi",
       "+test=scan_capture,upper_fields,forget_hold"

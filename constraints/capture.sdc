@@ -99,9 +99,10 @@ set_false_path -hold -from [get_clocks clk_est]  -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_est]
 
 # The clk_cfg to clk_smp paths, timed as related clocks in functional mode,
-# start or end on scan_clk here. The tester pulses scan_clk and the clk_smp
-# OCC at separate times, so these paths are bounded like a crossing instead of
-# being timed across two unbalanced trees.
+# start or end on scan_clk here. The tester gives scan_clk no rising edge from
+# the fall of scan_en until 10 ns after it, when both clk_smp OCC pulses have
+# passed, so these paths are bounded like a crossing instead of being timed
+# across two unbalanced trees.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_smp]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_smp]  -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_smp]

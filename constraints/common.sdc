@@ -21,6 +21,14 @@ set_clock_uncertainty -setup 300    [get_clocks scan_clk]
 # Hold margin
 set_clock_uncertainty -hold 8 [get_clocks {clk_smp clk_cfg clk_est clk_fec scan_clk}]
 
+# clk_smp and clk_cfg are timed as related clocks, and the chip may deliver
+# them up to 25 ps apart at the pins in either direction. Each margin between
+# them carries that skew on top of the capturing clock's own.
+set_clock_uncertainty -setup 85 -from [get_clocks clk_smp] -to [get_clocks clk_cfg]
+set_clock_uncertainty -setup 55 -from [get_clocks clk_cfg] -to [get_clocks clk_smp]
+set_clock_uncertainty -hold  33 -from [get_clocks clk_smp] -to [get_clocks clk_cfg]
+set_clock_uncertainty -hold  33 -from [get_clocks clk_cfg] -to [get_clocks clk_smp]
+
 # -----------------------------------------------------------------------------
 # Port environment
 # -----------------------------------------------------------------------------

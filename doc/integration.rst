@@ -37,11 +37,12 @@ clk_fec   1.11111 ns  north     clock of the neighbouring block, asynchronous to
 scan_clk  10 ns       west      tester clock, shift and capture
 ========  ==========  ========  ===========================================================
 
-Paths between clk_smp and clk_cfg are timed inside the block with the two
-clocks edge-aligned at their pins. Any skew between them at the pins comes out
-of those paths, so the chip must route the two clocks from a common point and
-include that skew in its own timing. Every other pair of clocks is
-asynchronous, and every crossing between them is synchronised inside the block.
+Paths between clk_smp and clk_cfg are timed inside the block, in both
+directions and for setup and hold, with the two clocks up to 25 ps apart at
+their pins either way. The chip must therefore deliver the rising edges of
+clk_cfg within 25 ps of the clk_smp edges that they align with, at every
+corner. Every other pair of clocks is asynchronous, and every crossing between
+them is synchronised inside the block.
 
 Each domain's tree starts at its clock controller (clk_smp, clk_est) or test
 multiplexer (clk_cfg, clk_fec), which selects the source pin of the mode. In
@@ -103,9 +104,10 @@ The lengths are derived in the Astilbe-TICAL Specification, section 12.6. The
 resets may be asserted and released in any order, alone or together. What
 each one does is specified in the Astilbe-TICAL Interface, section 7. Because
 the sub-stream labels restart with rst_smp_n, the converters must restart
-their interleave at sub-stream 0 with their first valid beat after it is
-released. In test mode each port reset drives its domain directly, so the
-tester controls reset during shift and capture.
+their interleave at sub-stream 0 with their first valid beat after the clk_smp
+domain has left reset, two clk_smp edges after rst_smp_n rises. Beats offered
+before then are dropped. In test mode each port reset drives its domain
+directly, so the tester controls reset during shift and capture.
 
 Test
 ====
@@ -126,6 +128,9 @@ section 12.2).
 * scan_en changes only while scan_clk is low.
 * scan_en stays low for at least 10 ns after it falls, so that both capture
   pulses of each controller have passed before shift resumes.
+* scan_clk does not rise from the fall of scan_en until 10 ns after it, so
+  that the clk_cfg and clk_fec domains capture on scan_clk only after both
+  capture pulses of each controller have passed.
 
 Each domain passes two more functional pulses after test entry and misses the
 first two after test exit, because the mode switch of its root hands over

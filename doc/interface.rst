@@ -144,9 +144,7 @@ Addresses from 0x1000 up are served in clk_est through the bridge. The bridge
 passes one request at a time to clk_est and waits for its acknowledge. It
 answers SLVERR at once, without passing the request on, while the clk_est
 domain is in reset as seen in clk_cfg (STATUS.EST_RESET) and while a timed-out
-access is outstanding (STATUS.BRIDGE_STALE). The clk_est side answers SLVERR,
-and makes no access, for a symbol store access, ROW_WRITE or ROW_READ unless
-EST_CTRL.HOLD is set and EST_STATUS.IDLE is high.
+access is outstanding (STATUS.BRIDGE_STALE).
 
 A bridge access normally takes about ten clk_cfg cycles. One that is not
 acknowledged within 256 clk_cfg cycles is answered SLVERR, and
@@ -163,8 +161,8 @@ Local Registers
 ---------------
 
 The registers below are in clk_cfg. A local access is answered three clk_cfg
-cycles after its valid inputs are first sampled, and a coefficient write four
-cycles after.
+cycles after its valid inputs are first sampled, and a write to a coefficient
+register four cycles after, whether it is carried out or refused.
 
 ============  ================  ================  ==========  =======================================================
 Address       Name              Access            Reset       Fields
@@ -186,9 +184,20 @@ Address       Name              Access            Reset       Fields
 ============  ================  ================  ==========  =======================================================
 
 The field table has eight entries (i = 0 to 7), and the coefficient registers
-cover the 16 sub-streams (s = 0 to 15). The coefficient registers answer
-SLVERR while the clk_smp domain is in reset, and every other local register
-answers OKAY. The fields are described below.
+cover the 16 sub-streams (s = 0 to 15). The coefficient registers, and the
+unused word at 0x020C + 16s, which reads 0 and ignores writes, answer SLVERR
+while the coefficient bank is in reset, and every other local register answers
+OKAY. The bank enters reset at the second clk_smp edge after rst_smp_n falls
+and leaves it at the fourth clk_smp edge after rst_smp_n rises, two edges after
+the clk_smp domain. Each count is one edge later when the change at the port
+comes too close before the first edge to be taken there. An access is refused
+when the bank is in reset in its access cycle. That is the clk_smp cycle that
+begins at the address handshake for a read or an access to an unused word, and
+the clk_smp cycle that begins one clk_cfg cycle after the handshake for a write
+to a coefficient register. A refused access writes nothing and a refused read
+returns 0. Every other access is carried out and answered OKAY, so a write
+answered OKAY has been made. A later clk_smp reset returns it to the reset
+value with the rest of the active set. The fields are described below.
 
 ============  =====================================================================================
 Field         Meaning
@@ -206,7 +215,7 @@ STRIDE        beats from one captured beat to the next. Bit 8 always reads 1, so
 REPEAT        occurrences per superframe, minus one
 SYM_BASE      symbol index, in the store, of the first occurrence's first sample
 STORE         symbol store of the field's reference (0 or 1)
-SYM_INCR      symbols added to SYM_BASE for each further occurrence
+SYM_INCR      symbols added to the previous occurrence's symbol index for each further occurrence
 ============  =====================================================================================
 
 An odd stride steps the beat phase through all four values, so every
@@ -240,8 +249,11 @@ Address      Name          Access    Reset       Fields
 
 State words w = 0 to 127 are the parameter memory (u_par) and w = 128 to 255
 the covariance memory (u_cov). The symbol stores have 256 words each, and a
-row is staged in eight words (j = 0 to 7). Registers marked held answer SLVERR
-unless HOLD is set and IDLE is high. The fields are described below.
+row is staged in eight words (j = 0 to 7). Registers marked held answer
+SLVERR, and the memory is not accessed, unless HOLD is set and IDLE is high. A
+read of ROW_WRITE or ROW_READ returns 0, and a write to either with WSTRB[0]
+clear does nothing. Both are answered OKAY whatever HOLD and IDLE are. The
+fields are described below.
 
 ============  ============================================================================================================================
 Field         Meaning
@@ -306,6 +318,9 @@ section 13.5.
    * - CLEAR while updates are in flight
      - estimator
      - The updates in flight are abandoned, and a sweep writes the cleared state into all 128 words of both memories in 128 clk_est cycles. No update is accepted during the sweep, so nothing from before the clear is written after it.
+   * - CLEAR while a set is being formed or offered
+     - shadow set
+     - A set being formed is abandoned and not offered, and SETS does not change. A set already offered is applied whole at a boundary. TIMING_PHASE keeps the value that it holds at the clear.
    * - Capture and a buffer still owned by the estimator
      - capture buffers
      - Capture writes only a buffer that the estimator has released. An occurrence whose buffer is not free, or which would take the last free buffer without LAST set, is skipped and counted in OVERRUN.
@@ -320,7 +335,7 @@ section 13.5.
      - The field in progress completes, and no further field starts.
    * - Field table write during capture
      - field entry
-     - ENABLE and START take effect from the next superframe, because an entry is armed at the last beat of each superframe. The other fields take effect from the entry's next occurrence, and an occurrence in progress keeps the word count and stride that it started with.
+     - ENABLE, START and SYM_BASE take effect from the next superframe, because an entry is armed at the last beat of each superframe. The other fields take effect from the entry's next occurrence, which starts SPACING beats after the previous one started, with a sym_addr SYM_INCR above the previous one's. An occurrence in progress keeps the word count and stride that it started with. The cycle from which a write applies, and the outcome of a SPACING that the position count has already passed, are given in the Astilbe-TICAL Specification, section 8.2.
 
 Resets
 ======
@@ -329,8 +344,10 @@ Each domain's reset returns that domain to its reset state, and no port
 accepts a transfer while the logic behind it is in reset. A domain that
 exchanges data with another sees that domain's reset through a two-flop
 synchroniser, which asserts and releases two to three of its own cycles after
-the port. The effect of each reset is given below, and the minimum lengths are
-derived in the Astilbe-TICAL Specification, section 12.6.
+the port. clk_cfg sees the clk_smp reset only through the coefficient bank,
+whose reset follows a two-flop synchroniser in clk_smp (section 5.1). The
+effect of each reset is given below, and the minimum lengths are derived in the
+Astilbe-TICAL Specification, section 12.6.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +360,7 @@ derived in the Astilbe-TICAL Specification, section 12.6.
    * - rst_smp_n
      - 10 ns
      - The beat count restarts, smp_out_valid is low, the active set returns to the reset values, and capture stops and returns its buffers to the ring.
-     - clk_est clears all 16 sub-stream states and drops a set being formed or offered. clk_cfg answers coefficient accesses with SLVERR and keeps its registers.
+     - clk_est clears all 16 sub-stream states and drops a set being formed or offered. clk_cfg answers coefficient accesses with SLVERR while the coefficient bank is in reset (section 5.1) and keeps its registers.
    * - rst_est_n
      - 16 ns
      - The estimator, reference generator, post-processing and bridge registers stop and return to their reset values, HOLD is set and the timing phase is 0. A clear sweep follows the release.
@@ -368,7 +385,8 @@ Integration Requirements
 The block relies on the conditions below, which the chip must meet.
 
 * The converters restart their interleave at sub-stream 0 with their first
-  valid beat after rst_smp_n is released.
+  valid beat after the clk_smp domain has left reset, two clk_smp edges after
+  rst_smp_n rises. Beats offered before then are dropped.
 * clk_cfg comes from the same source as clk_smp, at half its frequency, with
   rising edges aligned.
 * frame_strobe comes from the demodulator's frame sync of the same

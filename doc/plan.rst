@@ -30,10 +30,11 @@ Sample Bus and Sub-streams
 --------------------------
 
 Samples are 12-bit two's complement. A beat is one valid cycle of the 48-bit
-input bus. Beats are numbered n from the first valid beat after rst_smp_n is
-released, counting valid beats only, so a gap in smp_in_valid does not move the
-interleave phase. The beat phase p is n mod 4. Sub-streams 0 to 7 belong to the
-I converter and 8 to 15 to the Q converter. The position of each sample in beat
+input bus. Beats are numbered n from the first valid beat after the clk_smp
+domain has left reset, two clk_smp edges after rst_smp_n rises. Beats offered
+before then are dropped. Only valid beats are counted, so a gap in smp_in_valid
+does not move the interleave phase. The beat phase p is n mod 4. Sub-streams 0
+to 7 belong to the I converter and 8 to 15 to the Q converter. The position of each sample in beat
 n and its sub-stream are given below.
 
 ========  =======  =============  ==========
@@ -49,8 +50,8 @@ The output bus uses the same packing. Each output sample keeps the sub-stream
 of the input sample that it replaces.
 
 The block cannot see the converters' interleave phase, so the converters must
-restart their interleave with rst_smp_n, as the Astilbe-TICAL Interface
-requires in section 8. Otherwise the estimator would credit every sample to the
+restart their interleave at beat 0, as the Astilbe-TICAL Interface requires in
+section 8. Otherwise the estimator would credit every sample to the
 wrong sub-stream.
 
 Coefficients
@@ -80,9 +81,9 @@ least-squares fit over four terms. The captured sample is modelled as the in-pha
 and quadrature references weighted by two gains, plus an offset, plus the
 derivative of the reference weighted by the same gains and by a delay d. The
 reference is evaluated at the sample time advanced by the held timing phase T.
-The two gains carry the residual carrier phase, and d is how early the
-sub-stream samples, in samples. Weighting the derivative by both gains keeps
-the delay term alive at any residual carrier phase.
+The two gains carry the residual carrier phase, and d is how late the
+sub-stream samples, in samples, beyond T. Weighting the derivative by both
+gains keeps the delay term alive at any residual carrier phase.
 
 Each sub-stream's total delay is D = T + d. The new timing phase is the mean of
 the 16 total delays, each skew is the remainder, and the lane delay is the
@@ -193,7 +194,9 @@ clk_fec   1.11111 ns  neighbour        asynchronous to all
 scan_clk  10 ns       tester           shift, and capture of clk_cfg and clk_fec flops
 ========  ==========  ===============  ==================================================
 
-Setup uncertainty is 3% of each period and hold uncertainty is 8 ps. On-chip
+Setup uncertainty is 3% of each period and hold uncertainty is 8 ps. Between
+clk_smp and clk_cfg each uncertainty is 25 ps larger in both directions, for
+the pin skew that the chip may leave between them. On-chip
 variation is 5% early and late on cells and nets, and 10% on the typical-only
 macros. The SDC gives clk_fec a period of 1111.111 ps.
 
@@ -516,6 +519,9 @@ list runs several tests in order in one simulation. The tests are listed below.
    * - timing_phase
      - timing phase off by a quarter and half a symbol
      - convergence, timing phase steady over superframes
+   * - timing_rate
+     - SYM_STEP 0x3300, so the sample positions fall between table rows
+     - timing phase, coefficients and estimator state against the model, timing phase and skews against the channel
    * - carrier_phase
      - residual carrier phase 0, 45 and 90 degrees
      - delay estimates converge at each phase

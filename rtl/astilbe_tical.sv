@@ -327,6 +327,7 @@ module astilbe_tical
   logic [3:0]                   coef_rd_sub;
   logic [1:0]                   coef_rd_field;
   logic [DELAY_W-1:0]           coef_rd_data;
+  logic                         coef_taken;
 
   coef_bank u_coef_bank (
     .clk           (smp_clk),
@@ -344,6 +345,7 @@ module astilbe_tical
     .coef_rd_sub   (coef_rd_sub),
     .coef_rd_field (coef_rd_field),
     .coef_rd_data  (coef_rd_data),
+    .coef_taken    (coef_taken),
     .swap_pending  (swap_pending),
     .swap_count    (swap_count),
     .lane_gain     (lane_gain),
@@ -497,6 +499,7 @@ module astilbe_tical
   logic [REF_W-1:0]         upd_rq;
   logic [REF_W-1:0]         upd_di;
   logic [REF_W-1:0]         upd_dq;
+  logic [17:0]              upd_residual;
   logic                     upd_last;
 
   ref_gen u_ref_gen (
@@ -530,6 +533,7 @@ module astilbe_tical
     .upd_rq       (upd_rq),
     .upd_di       (upd_di),
     .upd_dq       (upd_dq),
+    .upd_residual (upd_residual),
     .upd_last     (upd_last)
   );
 
@@ -636,6 +640,7 @@ module astilbe_tical
     .upd_rq       (upd_rq),
     .upd_di       (upd_di),
     .upd_dq       (upd_dq),
+    .upd_residual (upd_residual),
     .upd_last     (upd_last),
     .rd_req       (rd_req),
     .rd_addr      (rd_addr),
@@ -701,6 +706,7 @@ module astilbe_tical
     .clk          (est_clk),
     .rst_n        (est_rst_n),
     .smp_in_reset (~smp_seen_est_n),
+    .clear        (clear),
     .last_done    (last_done),
     .par_hold     (par_hold),
     .par_req      (par_req),
@@ -731,7 +737,6 @@ module astilbe_tical
     .clk_est          (est_clk),
     .rst_est_n        (est_rst_n),
     .est_in_reset     (~est_seen_cfg_n),
-    .smp_in_reset     (~smp_rst_n),
     .cfg_in_reset_est (~cfg_seen_est_n),
     .s_axi_awaddr     (s_axi_awaddr),
     .s_axi_awvalid    (s_axi_awvalid),
@@ -775,6 +780,7 @@ module astilbe_tical
     .coef_rd_sub      (coef_rd_sub),
     .coef_rd_field    (coef_rd_field),
     .coef_rd_data     (coef_rd_data),
+    .coef_taken       (coef_taken),
     .hold             (hold),
     .clear            (clear),
     .forget_shift     (forget_shift),

@@ -13,7 +13,6 @@ module axi_cfg
 
   // Foreign resets, already synchronised
   input  logic                    est_in_reset,
-  input  logic                    smp_in_reset,
   input  logic                    cfg_in_reset_est,
 
   // AXI4-Lite slave
@@ -66,6 +65,7 @@ module axi_cfg
   output logic [3:0]              coef_rd_sub,
   output logic [1:0]              coef_rd_field,
   input  logic [17:0]             coef_rd_data,
+  input  logic                    coef_taken,
 
   // Estimator control, clk_est
   output logic                    hold,
@@ -228,15 +228,16 @@ module axi_cfg
             rdata_q <= regs_rdata;
           end
 
-          // The coefficient bank is read one clk_smp cycle after the select,
-          // which is inside this clk_cfg cycle.
-          if (is_coef && smp_in_reset) begin
-            resp_q <= RESP_SLVERR;
-          end else if (is_coef && coef_defined && write_q) begin
+          // The coefficient bank registers the read data and coef_taken at
+          // the clk_smp edge inside this clk_cfg cycle. A write goes to the
+          // bank whatever its state, and the bank decides.
+          if (is_coef && coef_defined && write_q) begin
             coef_wr_data_q <= coef_merged;
             coef_wr_cfg_q  <= 1'b1;
             bvalid_q       <= 1'b0;
             state_q        <= COEF_WRITE;
+          end else if (is_coef && !coef_taken) begin
+            resp_q <= RESP_SLVERR;
           end else if (is_coef && coef_defined) begin
             rdata_q <= coef_current;
           end
@@ -256,10 +257,15 @@ module axi_cfg
           end
         end
 
+        // coef_taken tells whether the bank wrote at the clk_smp edge inside
+        // this cycle.
         COEF_WRITE: begin
           coef_wr_cfg_q <= 1'b0;
           bvalid_q      <= 1'b1;
           state_q       <= RESPOND;
+          if (!coef_taken) begin
+            resp_q <= RESP_SLVERR;
+          end
         end
 
         // A time-out answers SLVERR but leaves the request up, so the

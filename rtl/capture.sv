@@ -110,27 +110,35 @@ module capture
   logic [BEAT_W-1:0] b_data;
   logic [1:0]        b_phase;
   logic [POS_W-1:0]  b_pos;
-  logic              b_wrap;
-  logic [11:0]       sym_addr [FIELDS];
+  logic [FIELDS-1:0] hit_last;
+  logic [6:0]        hit_words    [FIELDS];
+  logic [7:0]        hit_stride   [FIELDS];
+  logic [FIELDS-1:0] hit_store;
+  logic [11:0]       hit_sym_addr [FIELDS];
 
   for (genvar i = 0; i < FIELDS; i++) begin : g_field
     cap_field u_field (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .enable      (field_enable[i]),
-      .start       (field_start[i*POS_W +: POS_W]),
-      .spacing     (field_spacing[i*POS_W +: POS_W]),
-      .repeat_m1   (field_repeat[i*12 +: 12]),
-      .sym_base    (field_sym_base[i*12 +: 12]),
-      .sym_incr    (field_sym_incr[i*12 +: 12]),
-      .beat_valid  (a_valid),
-      .beat_pos    (a_pos),
-      .beat_wrap   (a_wrap),
-      .realign     (a_realign),
-      .hit         (hit[i]),
-      .sym_restart (b_valid && b_wrap),
-      .sym_advance (b_hit[i]),
-      .sym_addr    (sym_addr[i])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .enable       (field_enable[i]),
+      .last         (field_last[i]),
+      .start        (field_start[i*POS_W +: POS_W]),
+      .words        (field_words[i*7 +: 7]),
+      .stride       (field_stride[i*8 +: 8]),
+      .repeat_m1    (field_repeat[i*12 +: 12]),
+      .spacing      (field_spacing[i*POS_W +: POS_W]),
+      .sym_base     (field_sym_base[i*12 +: 12]),
+      .store        (field_store[i]),
+      .sym_incr     (field_sym_incr[i*12 +: 12]),
+      .beat_valid   (a_valid),
+      .beat_wrap    (a_wrap),
+      .realign      (a_realign),
+      .hit          (hit[i]),
+      .hit_last     (hit_last[i]),
+      .hit_words    (hit_words[i]),
+      .hit_stride   (hit_stride[i]),
+      .hit_store    (hit_store[i]),
+      .hit_sym_addr (hit_sym_addr[i])
     );
   end
 
@@ -149,7 +157,6 @@ module capture
     b_data  <= a_data;
     b_phase <= a_phase;
     b_pos   <= a_pos;
-    b_wrap  <= a_wrap;
   end
 
   // ===========================================================================
@@ -173,11 +180,11 @@ module capture
   end
 
   assign any_hit       = |b_hit;
-  assign select_last   = field_last[select];
-  assign select_words  = field_words[select*7 +: 7];
-  assign select_stride = field_stride[select*8 +: 8] | 8'h01;
-  assign select_store  = field_store[select];
-  assign select_sym    = sym_addr[select];
+  assign select_last   = hit_last[select];
+  assign select_words  = hit_words[select];
+  assign select_stride = hit_stride[select] | 8'h01;
+  assign select_store  = hit_store[select];
+  assign select_sym    = hit_sym_addr[select];
 
   logic [CAP_BUFFERS-1:0] writing_q;
   logic [CAP_BUFFERS-1:0] full_q;

@@ -23,6 +23,7 @@ module coef_bank
   input  logic [3:0]                           coef_rd_sub,
   input  logic [1:0]                           coef_rd_field,
   output logic [DELAY_W-1:0]                   coef_rd_data,
+  output logic                                 coef_taken,
 
   output logic                                 swap_pending,
   output logic [15:0]                          swap_count,
@@ -55,6 +56,21 @@ module coef_bank
   logic [DELAY_W-1:0]                    read_value;
   logic [DELAY_W-1:0]                    read_q;
 
+  logic                                  bank_rst_n;
+  logic                                  taken_q;
+
+  // Bank reset
+  // The domain reset asserts asynchronously, so the bank acts on a copy
+  // synchronised to its own clock. The write gate and coef_taken, which
+  // clk_cfg reads, then follow one resolved level.
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_sync_rst (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (bank_rst_n)
+  );
+
   // Request crossing from clk_est
   sync_2ff #(
     .WIDTH (1)
@@ -70,7 +86,7 @@ module coef_bank
   assign copy = req_sync && armed_q && !ack_q && boundary && swap_en && !est_in_reset;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || est_in_reset) begin
+    if (!bank_rst_n || est_in_reset) begin
       armed_q <= 1'b0;
     end else if (!req_sync) begin
       armed_q <= 1'b1;
@@ -78,7 +94,7 @@ module coef_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || est_in_reset || !req_sync) begin
+    if (!bank_rst_n || est_in_reset || !req_sync) begin
       ack_q <= 1'b0;
     end else if (copy) begin
       ack_q <= 1'b1;
@@ -86,7 +102,7 @@ module coef_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!bank_rst_n) begin
       count_q <= '0;
     end else if (copy) begin
       count_q <= count_q + 16'd1;
@@ -106,9 +122,9 @@ module coef_bank
   for (genvar s = 0; s < SUBSTREAMS; s++) begin : g_h
     for (genvar f = 0; f < 3; f++) begin : g_f
       assign write_hit[s][f]   = coef_wr && coef_wr_sub == 4'(s) && coef_wr_field == 2'(f);
-      assign take_write[s][f]  = rst_n && write_hit[s][f];
-      assign take_shadow[s][f] = rst_n && copy && !write_hit[s][f];
-      assign keep[s][f]        = rst_n && !copy && !write_hit[s][f];
+      assign take_write[s][f]  = bank_rst_n && write_hit[s][f];
+      assign take_shadow[s][f] = bank_rst_n && copy && !write_hit[s][f];
+      assign keep[s][f]        = bank_rst_n && !copy && !write_hit[s][f];
     end
   end
 
@@ -117,7 +133,7 @@ module coef_bank
       gain_q[s]   <= ({GAIN_W{take_write[s][FIELD_GAIN]}}     & coef_wr_data[GAIN_W-1:0])
                    | ({GAIN_W{take_shadow[s][FIELD_GAIN]}}    & shadow[s][GAIN_W-1:0])
                    | ({GAIN_W{keep[s][FIELD_GAIN]}}           & gain_q[s])
-                   | ({GAIN_W{!rst_n}}                        & GAIN_ONE);
+                   | ({GAIN_W{!bank_rst_n}}                   & GAIN_ONE);
       offset_q[s] <= ({OFFSET_W{take_write[s][FIELD_OFFSET]}}  & coef_wr_data[OFFSET_W-1:0])
                    | ({OFFSET_W{take_shadow[s][FIELD_OFFSET]}} & shadow[s][GAIN_W+OFFSET_W-1:GAIN_W])
                    | ({OFFSET_W{keep[s][FIELD_OFFSET]}}        & offset_q[s]);
@@ -142,6 +158,15 @@ module coef_bank
   end
 
   assign coef_rd_data = read_q;
+
+  // Manual access taken
+  // The flag copies the bank's reset level at each edge, so in the cycle
+  // after an edge it tells whether the access presented there was carried out.
+  always_ff @(posedge clk) begin
+    taken_q <= bank_rst_n;
+  end
+
+  assign coef_taken = taken_q;
 
   // Lane view: lane k at beat phase p serves sub-stream 8*(k/2) + 2p + k%2
   for (genvar k = 0; k < LANES; k++) begin : g_k

@@ -7,6 +7,7 @@ module coef_post
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        smp_in_reset,
+  input  logic                        clear,
 
   input  logic                        last_done,
 
@@ -108,6 +109,11 @@ module coef_post
   logic [19:0]               root_shifted;
   logic [19:0]               root_trial;
   logic signed [20:0]        timing_mean;
+  logic                      abandon;
+
+  // A CLEAR abandons the sequence like a clk_smp reset, but a set already
+  // offered stays offered until the bank has taken it.
+  assign abandon = smp_in_reset || clear;
 
   assign total_delay       = 21'(timing_q) + 21'(par_d >>> 12);
   assign delay_sum_next    = delay_sum_q + 25'(total_delay);
@@ -137,21 +143,17 @@ module coef_post
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst_n || smp_in_reset) begin
+    if (!rst_n || abandon) begin
       state_q     <= IDLE;
       pending_q   <= 1'b0;
       par_hold_q  <= 1'b0;
       par_req_q   <= 1'b0;
       adj_valid_q <= 1'b0;
-      set_req_q   <= 1'b0;
       sub_q       <= '0;
       step_q      <= '0;
     end else begin
       if (last_done) begin
         pending_q <= 1'b1;
-      end
-      if (set_req_q && ack_sync) begin
-        set_req_q <= 1'b0;
       end
 
       case (state_q)
@@ -280,7 +282,6 @@ module coef_post
 
         OFFER: begin
           par_hold_q <= 1'b0;
-          set_req_q  <= 1'b1;
           state_q    <= IDLE;
         end
 
@@ -302,13 +303,26 @@ module coef_post
   end
 
   // ---------------------------------------------------------------------------
+  // Offer handshake
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n || smp_in_reset) begin
+      set_req_q <= 1'b0;
+    end else if (state_q == OFFER && !clear) begin
+      set_req_q <= 1'b1;
+    end else if (ack_sync) begin
+      set_req_q <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Held timing phase and set count
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       timing_q    <= '0;
       set_count_q <= '0;
-    end else if (!smp_in_reset) begin
+    end else if (!abandon) begin
       if (state_q == ADJUST && adj_done) begin
         timing_q <= timing_new_q;
       end

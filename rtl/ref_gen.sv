@@ -44,6 +44,7 @@ module ref_gen
   output logic signed [REF_W-1:0]       upd_rq,
   output logic signed [REF_W-1:0]       upd_di,
   output logic signed [REF_W-1:0]       upd_dq,
+  output logic signed [17:0]            upd_residual,
   output logic                          upd_last
 );
 
@@ -84,10 +85,10 @@ module ref_gen
   logic [6:0]        words_q;
   logic              store_q;
   logic [T_W-1:0]    step_round_q;
-  logic [15:0]       multiplier_q;
+  logic [15:0]       sym_step_q;
   logic [T_W-1:0]    multiplicand_q;
   logic [24:0]       stride_part_q;
-  logic [24:0]       delta_q;
+  logic [24:0]       word_step_q;
   logic [3:0]        setup_count_q;
   logic [T_W-1:0]    t_word_q;
   logic [6:0]        word_q;
@@ -110,23 +111,70 @@ module ref_gen
   // sym_addr - 7 whole symbols, so its integer part is the window base.
   always_ff @(posedge clk) begin
     if (take_buffer) begin
-      multiplier_q   <= sym_step;
+      sym_step_q     <= sym_step;
       multiplicand_q <= T_W'(signed'(timing_phase));
       stride_part_q  <= {16'd0, cap_desc[ring_q*DESC_W + 37 +: 8], 1'b0};
-      delta_q        <= '0;
+      word_step_q    <= '0;
       t_word_q       <= {cap_desc[ring_q*DESC_W + 1 +: 12] - 12'd7, 32'd0};
       setup_count_q  <= 4'd0;
     end else if (state_q == SETUP) begin
-      if (multiplier_q[0]) begin
-        t_word_q <= t_word_q + multiplicand_q;
-        delta_q  <= delta_q + stride_part_q;
+      if (sym_step_q[setup_count_q]) begin
+        t_word_q    <= t_word_q + multiplicand_q;
+        word_step_q <= word_step_q + stride_part_q;
       end
-      multiplier_q   <= multiplier_q >> 1;
       multiplicand_q <= multiplicand_q << 1;
       stride_part_q  <= stride_part_q << 1;
       setup_count_q  <= setup_count_q + 4'd1;
     end else if (word_end) begin
-      t_word_q <= t_word_q + {3'd0, delta_q, 16'd0};
+      t_word_q <= t_word_q + {3'd0, word_step_q, 16'd0};
+    end
+  end
+
+  // Reciprocal of SYM_STEP, one quotient bit a cycle in SETUP
+  // floor((2^32 - 1) / m) with m the normalised SYM_STEP equals
+  // floor((2^(17+h) - 1) / SYM_STEP), so the division runs on SYM_STEP itself.
+  // Its first quotient bit is always 1 and leaves 2^(h+1) - 1 - SYM_STEP.
+  logic [15:0] step_fill;
+  logic [16:0] trial;
+  logic [15:0] remainder_q;
+  logic [16:0] reciprocal_q;
+  logic [3:0]  step_msb_q;
+
+  always_comb begin
+    step_fill = sym_step;
+    step_fill = step_fill | (step_fill >> 1);
+    step_fill = step_fill | (step_fill >> 2);
+    step_fill = step_fill | (step_fill >> 4);
+    step_fill = step_fill | (step_fill >> 8);
+  end
+
+  assign trial = {remainder_q, 1'b1} - {1'b0, sym_step_q};
+
+  always_ff @(posedge clk) begin
+    if (take_buffer) begin
+      remainder_q  <= sym_step ^ step_fill;
+      reciprocal_q <= 17'd1;
+    end else if (state_q == SETUP) begin
+      remainder_q  <= trial[16] ? {remainder_q[14:0], 1'b1} : trial[15:0];
+      reciprocal_q <= {reciprocal_q[15:0], !trial[16]};
+    end
+  end
+
+  // Leading one of SYM_STEP
+  function automatic logic [3:0] highest_bit(input logic [15:0] value);
+    logic [3:0] index;
+    index = 4'd0;
+    for (int i = 1; i < 16; i++) begin
+      if (value[i]) begin
+        index = 4'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (state_q == SETUP) begin
+      step_msb_q <= highest_bit(sym_step_q);
     end
   end
 
@@ -215,18 +263,22 @@ module ref_gen
   end
 
   // Symbol position of the sample
-  logic [17:0] t_sample;
-  logic [3:0]  window_offset_q;
-  logic [5:0]  phase_q;
-  logic [7:0]  sym_addr_q;
+  logic [T_W-1:0]     t_round;
+  logic [17:0]        t_sample;
+  logic [3:0]         window_offset_q;
+  logic [5:0]         phase_q;
+  logic [7:0]         sym_addr_q;
+  logic signed [25:0] delta_q;
 
-  assign t_sample = 18'((t_word_q + (half_q ? step_round_q : ROUND)) >> 26);
+  assign t_round  = t_word_q + (half_q ? step_round_q : ROUND);
+  assign t_sample = t_round[T_W-1:26];
 
   always_ff @(posedge clk) begin
     if (active_q && (step_q == 4'd0)) begin
       window_offset_q <= t_sample[9:6];
       phase_q         <= t_sample[5:0];
       sym_addr_q      <= t_sample[17:10];
+      delta_q         <= {!t_round[25], t_round[24:0]};
     end
     if (active_q && (step_q == 4'd1)) begin
       sym_addr_q <= sym_addr_q + 8'd1;
@@ -291,19 +343,71 @@ module ref_gen
   ref_sum u_sum_dq (.clk(clk), .enable(sum_enable), .first(sum_first), .taps(deriv_taps_q), .negate(sign_q_q), .result(sum_dq));
 
   // ===========================================================================
+  // Position residual
+  // ===========================================================================
+  // e = delta * rec / 2^(17+h), rounded, by radix-4 Booth digits of rec in
+  // steps 1 to 9, least significant first. product_q keeps
+  // floor(partial product / 4^k), so after the ninth digit it holds the
+  // product over 2^16 and the dropped bits lie below every rounding point.
+  logic [17:0]        booth_q;
+  logic [2:0]         digit;
+  logic               negative;
+  logic               double;
+  logic               zero;
+  logic signed [27:0] multiple;
+  logic signed [27:0] product_shifted;
+  logic signed [27:0] product_q;
+  logic signed [27:0] product_scaled;
+  logic signed [28:0] residual_rounded;
+  logic signed [17:0] residual_q;
+
+  assign digit           = booth_q[2:0];
+  assign negative        = digit[2] && !(digit[1] && digit[0]);
+  assign double          = (digit == 3'b011) || (digit == 3'b100);
+  assign zero            = (digit == 3'b000) || (digit == 3'b111);
+  assign multiple        = zero ? 28'sd0 : (double ? 28'(delta_q) <<< 1 : 28'(delta_q));
+  assign product_shifted = product_q >>> 2;
+
+  always_ff @(posedge clk) begin
+    if (active_q && (step_q == 4'd0)) begin
+      booth_q   <= {reciprocal_q, 1'b0};
+      product_q <= 28'sd0;
+    end else if (active_q && (step_q >= 4'd1) && (step_q <= 4'd9)) begin
+      booth_q   <= booth_q >> 2;
+      product_q <= product_shifted + (multiple ^ {28{negative}}) + 28'(negative);
+    end
+  end
+
+  assign product_scaled   = product_q >>> step_msb_q;
+  assign residual_rounded = (29'(product_scaled) + 29'sd1) >>> 1;
+
+  always_ff @(posedge clk) begin
+    if (active_q && (step_q == 4'd10)) begin
+      if (residual_rounded > 29'sd131071) begin
+        residual_q <= 18'sh1FFFF;
+      end else if (residual_rounded < -29'sd131072) begin
+        residual_q <= 18'sh20000;
+      end else begin
+        residual_q <= 18'(residual_rounded);
+      end
+    end
+  end
+
+  // ===========================================================================
   // Update queue
   // ===========================================================================
   // One entry holds the pair of updates of one sample time: the I sample and
   // the Q sample taken at that time.
   localparam int QUEUE = 4;
 
-  localparam int PAIR_W = 4*REF_W + 2*SAMPLE_W + 3 + 2 + 1 + 1;
+  localparam int PAIR_W = 4*REF_W + 18 + 2*SAMPLE_W + 3 + 2 + 1 + 1;
 
   typedef struct packed {
     logic signed [REF_W-1:0] ri;
     logic signed [REF_W-1:0] rq;
     logic signed [REF_W-1:0] di;
     logic signed [REF_W-1:0] dq;
+    logic signed [17:0]      residual;
     logic [SAMPLE_W-1:0]     y_i;
     logic [SAMPLE_W-1:0]     y_q;
     logic [2:0]              sub;
@@ -331,6 +435,7 @@ module ref_gen
                    sum_rq,
                    sum_di,
                    sum_dq,
+                   residual_q,
                    half_q ? beat_q[23:12] : beat_q[11:0],
                    half_q ? beat_q[47:36] : beat_q[35:24],
                    beat_q[49:48],
@@ -369,14 +474,15 @@ module ref_gen
     end
   end
 
-  assign upd_valid = (queue_count_q != 3'd0);
-  assign upd_sub   = {second_q, head.sub};
-  assign upd_y     = second_q ? head.y_q : head.y_i;
-  assign upd_ri    = head.ri;
-  assign upd_rq    = head.rq;
-  assign upd_di    = head.di;
-  assign upd_dq    = head.dq;
-  assign upd_last  = second_q && head.final_pair && head.last;
+  assign upd_valid    = (queue_count_q != 3'd0);
+  assign upd_sub      = {second_q, head.sub};
+  assign upd_y        = second_q ? head.y_q : head.y_i;
+  assign upd_ri       = head.ri;
+  assign upd_rq       = head.rq;
+  assign upd_di       = head.di;
+  assign upd_dq       = head.dq;
+  assign upd_residual = head.residual;
+  assign upd_last     = second_q && head.final_pair && head.last;
 
   // ===========================================================================
   // Buffer release

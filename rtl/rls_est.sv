@@ -22,6 +22,7 @@ module rls_est
   input  logic signed [REF_W-1:0]    upd_rq,
   input  logic signed [REF_W-1:0]    upd_di,
   input  logic signed [REF_W-1:0]    upd_dq,
+  input  logic signed [17:0]         upd_residual,
   input  logic                       upd_last,
 
   input  logic                       rd_req,
@@ -91,20 +92,19 @@ module rls_est
   // ---------------------------------------------------------------------------
   logic       sweep_q;
   logic [6:0] sweep_addr_q;
-  logic       clear_pending_q;
   logic       sweep_start;
   logic       param_busy_q;
   logic       adjust_busy_q;
 
-  assign sweep_start = smp_in_reset || (clear_pending_q && !adjust_busy_q && !param_busy_q);
+  // A sweep start flushes the lanes and drops a parameter read or phase
+  // adjustment in the same edge, so no write from before it lands after it.
+  assign sweep_start = smp_in_reset || clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sweep_q         <= 1'b1;
-      sweep_addr_q    <= '0;
-      clear_pending_q <= 1'b0;
+      sweep_q      <= 1'b1;
+      sweep_addr_q <= '0;
     end else begin
-      clear_pending_q <= (clear_pending_q || clear) && !sweep_start;
       if (sweep_start) begin
         sweep_q      <= 1'b1;
         sweep_addr_q <= '0;
@@ -185,6 +185,7 @@ module rls_est
       .start_rq            (upd_rq),
       .start_di            (upd_di),
       .start_dq            (upd_dq),
+      .start_residual      (upd_residual),
       .start_last          (upd_last),
       .start_shift         (forget_shift),
       .recip_s             (lane_recip_s[j]),
@@ -305,9 +306,8 @@ module rls_est
   // ---------------------------------------------------------------------------
   // Issue
   // ---------------------------------------------------------------------------
-  assign upd_ready = rst_n && (|lane_slot) && !hold && !clear && !sweep_q && !sweep_start
-                   && !clear_pending_q && !par_hold && !param_busy_q && !adjust_busy_q
-                   && !(|lane_conflict);
+  assign upd_ready = rst_n && (|lane_slot) && !hold && !sweep_q && !sweep_start && !par_hold
+                   && !param_busy_q && !adjust_busy_q && !(|lane_conflict);
   assign accept    = upd_valid && upd_ready;
 
   // ---------------------------------------------------------------------------
@@ -323,7 +323,7 @@ module rls_est
   assign param_read  = param_busy_q && (param_step_q <= 2'd1);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || smp_in_reset) begin
+    if (!rst_n || sweep_start) begin
       param_busy_q <= 1'b0;
       param_step_q <= '0;
       param_ack_q  <= 1'b0;
@@ -369,7 +369,7 @@ module rls_est
   assign adjusted    = 48'(signed'(par_rdata[63:32])) - (48'(adjust_value_q) <<< 12);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || smp_in_reset) begin
+    if (!rst_n || sweep_start) begin
       adjust_busy_q  <= 1'b0;
       adjust_count_q <= '0;
       adjust_done_q  <= 1'b0;
@@ -507,7 +507,8 @@ module rls_est
 
   // Latency monitor
   // Updates complete in accept order, so a small queue of accept times pairs
-  // each completion with its own start.
+  // each completion with its own start. The queue is emptied in the edge that
+  // flushes the lanes, so no completion can pop an empty queue.
   logic [7:0] stamp_q;
   logic [7:0] accept_stamp_q [4];
   logic [1:0] stamp_head_q;
@@ -524,7 +525,7 @@ module rls_est
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear || smp_in_reset) begin
+    if (!rst_n || sweep_start) begin
       stamp_head_q  <= '0;
       stamp_tail_q  <= '0;
       worst_latency <= '0;
@@ -543,7 +544,6 @@ module rls_est
 
   assign upd_done  = |lane_done;
   assign last_done = |lane_done_last;
-  assign idle      = !(|lane_active) && !sweep_q && !clear_pending_q && !param_busy_q
-                   && !adjust_busy_q;
+  assign idle      = !(|lane_active) && !sweep_q && !param_busy_q && !adjust_busy_q;
 
 endmodule

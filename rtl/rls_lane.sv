@@ -15,6 +15,7 @@ module rls_lane
   input  logic signed [REF_W-1:0]   start_rq,
   input  logic signed [REF_W-1:0]   start_di,
   input  logic signed [REF_W-1:0]   start_dq,
+  input  logic signed [17:0]        start_residual,
   input  logic                      start_last,
   input  logic [3:0]                start_shift,
 
@@ -99,6 +100,7 @@ module rls_lane
   logic signed [23:0]        rq_q;
   logic signed [23:0]        di_q;
   logic signed [23:0]        dq_q;
+  logic signed [17:0]        residual_q;
   logic                      last_q;
   logic [3:0]                shift_q;
 
@@ -116,11 +118,12 @@ module rls_lane
 
   always_ff @(posedge clk) begin
     if (start) begin
-      y_q  <= start_y;
-      ri_q <= 24'(start_ri);
-      rq_q <= 24'(start_rq);
-      di_q <= 24'(start_di);
-      dq_q <= 24'(start_dq);
+      y_q        <= start_y;
+      ri_q       <= 24'(start_ri);
+      rq_q       <= 24'(start_rq);
+      di_q       <= 24'(start_di);
+      dq_q       <= 24'(start_dq);
+      residual_q <= start_residual;
     end
   end
 
@@ -196,6 +199,25 @@ module rls_lane
     end
     return 24'(shifted);
   endfunction
+
+  // Operand of d in the error term
+  // The residual moves the row's reference to the sample's exact position. The
+  // sum is registered in cycle 6 and saturated in place in cycle 7, so neither
+  // the adder nor the saturation sits before MAC 1 in cycle 11.
+  logic signed [24:0] delay_operand_q;
+
+  always_ff @(posedge clk) begin
+    if (at(6)) begin
+      delay_operand_q <= 25'(stored_operand(theta_q[3])) + (25'(residual_q) <<< 4);
+    end
+    if (at(7)) begin
+      if (delay_operand_q > 25'sd8388607) begin
+        delay_operand_q <= 25'sd8388607;
+      end else if (delay_operand_q < -25'sd8388608) begin
+        delay_operand_q <= -25'sd8388608;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // MAC programs
@@ -360,7 +382,7 @@ module rls_lane
       6'd11: begin
         load1   = 1'b0;
         negate1 = 1'b1;
-        a1      = stored_operand(theta_q[3]);
+        a1      = delay_operand_q[23:0];
         b1      = delay_ref_q;
       end
       6'd12: begin

@@ -152,8 +152,7 @@ class Scenario:
         self.forget_shift = forget_shift
         self.noise = noise
         self.seed = seed
-        row_step = 65536.0 / (64 * sym_step)
-        self.tolerance = tolerance or (row_step / 2 + 0.01, 0.015, 0.015, 2.5)
+        self.tolerance = tolerance or (0.005, 0.015, 0.015, 2.5)
         # T and skew in samples, gain, offset in ADC LSB
         self.window = window                # workload measurement, positions
         self.reload_at = reload_at          # superframe before which the pulse table changes
@@ -296,9 +295,7 @@ def generate_scenario(scn):
                 max(abs(c.gain[s] / 16384.0 - ideal[s][0]) for s in range(16)),
                 max(abs(c.offset[s] / 16.0 - ideal[s][1]) for s in range(16)),
                 max(abs(c.delay[s] / 65536.0 - t_set - ideal[s][2] + timing) for s in range(16))))
-    # The reference takes the symbol position to 1/64 symbol, so T settles
-    # only within half a row step of the mean delay, and every lane delay
-    # carries the same error. Skews are held to the tighter limit.
+    # final set against the channel
     last = result.sets[-1] if result.sets else None
     final_t = last.timing_phase / 65536.0 if last else 0.0
     for s in range(16 if scn.truth else 0):
@@ -366,6 +363,15 @@ def workload_fields(step):
             field(7400, 8, 1, 2048, 0, sym_step=step, last=True)]
 
 
+def rate_fields(step):
+    """Workload shape with every start on a multiple of 128 beats, which is a
+    whole symbol at any SYM_STEP that is a multiple of 0x0100."""
+    return [field(256, 16, 1, 16, 0, sym_step=step),
+            field(3072, 16, 3, 16, 1, sym_step=step),
+            field(5888, 4, 5, 600, 1, repeat=2, spacing=768, sym_step=step),
+            field(7424, 8, 1, 2048, 0, sym_step=step, last=True)]
+
+
 def phase_fields(step):
     return [field(200, 16, 1, 16, 0, sym_step=step),
             field(3001, 16, 3, 16, 1, sym_step=step),
@@ -397,6 +403,8 @@ def scenarios():
                  superframes=12, sf_beats=4096, truth=False),
         Scenario("mini_open", [field(200, 8, 1, 16, 0), field(800, 8, 3, 16, 1)],
                  channel_set(rng, 0.2, 0.15, 20.0), superframes=2, sf_beats=4096, truth=False),
+        Scenario("timing_rate", rate_fields(0x3300), channel_set(rng, 0.3, 0.1, 15.0),
+                 superframes=5, sym_step=0x3300),
     ]
 
 

@@ -46,7 +46,16 @@ iverilog -g2012 -s reset_x_tb -P reset_x_tb.DO_RESET=$DO_RESET -o reset_x.vvp \
 timeout 600 vvp -n reset_x.vvp > sim.log 2>&1 || true
 grep -E "^(PASS|FAIL)|unknown control" sim.log || true
 
-if grep -q "^PASS reset_x_tb" sim.log; then
+# clk_smp reset against coefficient accesses
+iverilog -g2012 -s reset_cross_tb -o reset_cross.vvp \
+  $ROOT/tests/reset_x/reset_cross_tb.sv $SOURCES \
+  $MODELS/asap7sc7p5t_{AO,INVBUF,SEQ,SIMPLE}_RVT_*.v > compile_cross.log 2>&1 \
+  || { grep -i "error" compile_cross.log | head -20; echo "FAIL reset_x_sim: compile error (compile_cross.log)"; exit 1; }
+
+timeout 600 vvp -n reset_cross.vvp > sim_cross.log 2>&1 || true
+grep -E "^(PASS|FAIL|reset_cross_tb)" sim_cross.log || true
+
+if grep -q "^PASS reset_x_tb" sim.log && grep -q "^PASS reset_cross_tb" sim_cross.log; then
   echo "PASS reset_x_sim"
   exit 0
 fi

@@ -63,7 +63,7 @@ reason = "four-phase request and acknowledge levels, each into a two-flop synchr
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_smp_n", "rst_cfg_n", "rst_est_n"]
-reason = "each port reset is released through its own domain's reset synchroniser and reaches the other domains through two-flop synchronisers"
+reason = "each port reset is released through its own domain's reset synchroniser and reaches the asynchronous domains through two-flop synchronisers, and clk_cfg sees the clk_smp reset only as the coefficient bank's flag coef_taken (u_coef_bank.taken_q), a clk_smp flop behind the bank's own two-flop synchroniser of the domain reset, timed to clk_cfg as a related clock"
 
 [[crossing]]
 scheme = "qualified"
@@ -97,14 +97,14 @@ scheme = "other"
 modes  = ["capture"]
 from   = ["u_axi_cfg.*"]
 to     = ["u_coef_bank.*", "u_capture.*", "u_axi_cfg.*_seen_q"]
-reason = "in capture the clk_cfg flops run on scan_clk, which the tester pulses apart from the clk_smp OCC pulses, so these paths are not captured at speed"
+reason = "in capture the clk_cfg flops run on scan_clk, which the tester keeps from rising until 10 ns after scan_en falls, when both clk_smp OCC pulses have passed, so these paths are not captured at speed"
 
 [[crossing]]
 scheme = "other"
 modes  = ["capture"]
 from   = ["u_coef_bank.*", "u_capture.*"]
 to     = ["u_axi_cfg.*"]
-reason = "in capture the clk_cfg flops run on scan_clk, which the tester pulses apart from the clk_smp OCC pulses, so these paths are not captured at speed"
+reason = "in capture the clk_cfg flops run on scan_clk, which the tester keeps from rising until 10 ns after scan_en falls, when both clk_smp OCC pulses have passed, so these paths are not captured at speed"
 
 # -----------------------------------------------------------------------------
 # Scan

@@ -202,6 +202,29 @@ module astilbe_tical_tb;
     if (!test_mode && scan_out !== 8'h00) fail($sformatf("scan_out %h in functional mode", scan_out));
   end
 
+  // Tester condition: scan_clk does not rise from the fall of scan_en until
+  // 10 ns after it
+  localparam real SCAN_EN_CLEAR_NS = 10.0;
+
+  real  scan_en_fall;
+  logic scan_en_seen;
+
+  initial begin
+    scan_en_fall = -1.0e9;
+    scan_en_seen = 1'b0;
+  end
+
+  always @(scan_en) begin
+    if (scan_en_seen === 1'b1 && scan_en === 1'b0) scan_en_fall = $realtime;
+    scan_en_seen = scan_en;
+  end
+
+  always @(posedge scan_clk) begin
+    if ($realtime - scan_en_fall <= SCAN_EN_CLEAR_NS || (scan_en_seen === 1'b1 && scan_en === 1'b0)) begin
+      fail($sformatf("scan_clk rose %0.3f ns after scan_en fell", $realtime - scan_en_fall));
+    end
+  end
+
   // fec_out_data seen at an edge must equal fec_in_data as it stood at the
   // edge two cycles earlier. The bus has no reset, so the check starts once
   // both stages have been loaded, and at power-up two edges later, because
@@ -1308,6 +1331,11 @@ module astilbe_tical_tb;
     run_scenario("timing_half", 16'h8000, 1'b0, 1'b0);
   endtask
 
+  task automatic test_timing_rate();
+    reset_smp_est();
+    run_scenario("timing_rate", 16'h3300);
+  endtask
+
   task automatic test_carrier_phase();
     run_scenario("carrier", 16'h4000, 1'b0);
     reset_smp_est();
@@ -2017,10 +2045,12 @@ module astilbe_tical_tb;
     do #0.05; while (clk_smp || clk_cfg || clk_est || clk_fec || scan_clk);
   endtask
 
-  // One capture: scan_en low while scan_clk pulses twice (20 ns, so both
-  // pulses of each controller have passed), then high for 10 ns
+  // One capture: scan_en low, scan_clk held low for the first 11 ns, so both
+  // pulses of each controller have passed, then two scan_clk pulses, and
+  // scan_en high for 10 ns
   task automatic capture_cycle();
     scan_en = 1'b0;
+    #(SCAN_EN_CLEAR_NS + 1.0);
     scan_running = 1'b1;
     repeat (2) @(posedge scan_clk);
     scan_running = 1'b0;
@@ -2213,6 +2243,501 @@ module astilbe_tical_tb;
   endtask
 
   // ===========================================================================
+  // Superframe stream
+  // ===========================================================================
+  // Whole superframes of valid beats, the strobe on every position-0 beat.
+  // frame_count and frame_position tell other threads where the stream is.
+  localparam int FRAME_MAX = 4096;
+
+  logic [47:0] frame_signal [FRAME_MAX];
+  int          frame_beats;
+  int          frame_count;
+  int          frame_position;
+  bit          frame_repeat;
+  bit          frame_stream_on;
+
+  initial begin
+    frame_beats = 1024;
+    frame_count = 0;
+    frame_position = 0;
+    frame_repeat = 1'b0;
+    frame_stream_on = 1'b0;
+  end
+
+  task automatic stream_frames(input int superframes);
+    for (int f = 0; f < superframes || (superframes < 0 && frame_stream_on); f++) begin
+      for (int p = 0; p < frame_beats; p++) begin
+        drive_beat(1'b1, frame_repeat ? frame_signal[p] : random_beat(), p == 0);
+        if (p == 0) frame_count++;
+        frame_position = p;
+      end
+    end
+    drive_beat(1'b0, random_beat());
+  endtask
+
+  task automatic write_field(input int entry, input logic [31:0] start, input logic [31:0] shape,
+                             input logic [31:0] spacing, input logic [31:0] reference);
+    write_reg(REG_FIELD_START + 16'(16 * entry), start);
+    write_reg(REG_FIELD_SHAPE + 16'(16 * entry), shape);
+    write_reg(REG_FIELD_SPACING + 16'(16 * entry), spacing);
+    write_reg(REG_FIELD_REF + 16'(16 * entry), reference);
+  endtask
+
+  task automatic clear_fields();
+    for (int i = 0; i < 8; i++) write_field(i, 32'h0, 32'h100, 32'h0, 32'h0);
+  endtask
+
+  // Tables of the bench vectors and random words in the first 64 words of
+  // each symbol store, written under HOLD
+  task automatic load_random_reference();
+    for (int i = 0; i < PAIRS_MAX; i++) scn_tables[i] = '1;
+    $readmemh("tests/cases/bench/tables_4000.hex", scn_tables);
+    check(scn_tables[0] !== '1, "no table writes read from tables_4000.hex");
+    wait_estimator_idle();
+    write_pairs(scn_tables);
+    for (int w = 0; w < 64; w++) begin
+      write_reg(REG_SYM0 + 16'(4 * w), $urandom);
+      write_reg(REG_SYM1 + 16'(4 * w), $urandom);
+    end
+  endtask
+
+  task automatic wait_updates(input logic [31:0] base, input int count, input string what);
+    logic [31:0] value;
+    int          tries;
+    tries = 0;
+    do begin
+      read_reg(REG_UPDATES, value);
+      tries++;
+    end while (value - base < 32'(count) && tries < 20000);
+    check(value - base >= 32'(count), $sformatf("%s: %0d updates, expected %0d", what, value - base, count));
+  endtask
+
+  // ===========================================================================
+  // CLEAR during post-processing
+  // ===========================================================================
+  // One 16-word LAST field gives an estimate from 64 updates. CLEAR with HOLD
+  // is written a given number of clk_est cycles after the 64th update, in the
+  // first parameter pass or in the gain pass. The CLEAR abandons the sequence
+  // with T kept, so no set is offered and every state word stays cleared.
+  task automatic test_clear_post();
+    int          delays [5] = '{50, 250, 800, 950, 1100};
+    logic [31:0] first;
+    logic [31:0] timing;
+    logic [31:0] sets;
+    logic [31:0] swaps;
+    logic [31:0] value;
+
+    reset_smp_est();
+    load_random_reference();
+    frame_beats = 1024;
+    frame_repeat = 1'b0;
+
+    foreach (delays[c]) begin
+      reset_smp_est();
+      wait_estimator_idle();
+      write_reg(REG_SF_LEN, 32'(frame_beats - 1));
+      clear_fields();
+      write_field(0, 32'hC000_00C8, 32'h0000_010F, 32'h0, 32'h0000_1040);
+      write_reg(REG_CTRL, 32'h1);
+      write_reg(REG_EST_CTRL, 32'h0000_0602);
+      read_reg(REG_UPDATES, first);
+      read_reg(REG_SETS, sets);
+      read_reg(REG_SWAPS, swaps);
+      frame_count = 0;
+
+      fork
+        stream_frames(2);
+        begin
+          wait_updates(first, 64, "estimate before the CLEAR");
+          wait_est(delays[c]);
+          read_reg(REG_TIMING_PHASE, timing);
+          write_reg(REG_EST_CTRL, 32'h0000_0603);
+        end
+      join
+
+      // past the end of the sequence had it gone on
+      wait_est(2000);
+      wait_estimator_idle();
+      $display("CLEAR %0d clk_est cycles after the estimate's last update", delays[c]);
+      expect_cleared_states();
+      read_reg(REG_TIMING_PHASE, value);
+      check(value === timing, $sformatf("CLEAR at %0d: TIMING_PHASE %h, %h before the CLEAR", delays[c], value, timing));
+      read_reg(REG_SETS, value);
+      check(value === sets, $sformatf("CLEAR at %0d: SETS %0d, %0d before the estimate", delays[c], value, sets));
+      read_reg(REG_EST_STATUS, value);
+      check(value[1] === 1'b0, $sformatf("CLEAR at %0d: SET_PENDING after the CLEAR", delays[c]));
+
+      // a boundary with SWAP_EN set applies nothing
+      write_reg(REG_CTRL, 32'h2);
+      stream_frames(1);
+      drive_idle(8);
+      read_reg(REG_SWAPS, value);
+      check(value === swaps, $sformatf("CLEAR at %0d: SWAPS %0d, %0d before the estimate", delays[c], value, swaps));
+      expect_reset_coefficients();
+    end
+    clear_fields();
+  endtask
+
+  // ===========================================================================
+  // EST_LATENCY across CLEAR
+  // ===========================================================================
+  // Three 128-word buffers are captured under HOLD, and capture goes on, so
+  // updates stream without a gap once HOLD is cleared. Each CLEAR is written
+  // at a different cycle of the 38-cycle lane frame, so some meet the
+  // completion of an update.
+  localparam int LATENCY_CLEARS = 152;
+
+  task automatic test_clear_latency();
+    logic [31:0] base;
+    logic [31:0] value;
+    longint      written;
+    int          clears;
+    int          wrong_inside;
+    int          wrong_after;
+
+    reset_smp_est();
+    wait_estimator_idle();
+    frame_beats = 1024;
+    frame_repeat = 1'b0;
+    write_reg(REG_SF_LEN, 32'(frame_beats - 1));
+    clear_fields();
+    write_field(0, 32'h8000_0064, 32'h0002_017F, 32'd300, 32'h0);
+    write_reg(REG_CTRL, 32'h1);
+    frame_count = 0;
+    frame_stream_on = 1'b1;
+    clears = 0;
+    wrong_inside = 0;
+    wrong_after = 0;
+
+    fork
+      stream_frames(-1);
+      begin
+        wait (frame_count == 3);
+        write_reg(REG_EST_CTRL, 32'h0000_0600);
+        for (int i = 0; i < LATENCY_CLEARS; i++) begin
+          wait_est(150 + $urandom % 38);
+          while (est_cycle % LANE_FRAME != longint'(i % LANE_FRAME)) wait_est(1);
+          write_reg(REG_EST_CTRL, 32'h0000_0602);
+          written = est_cycle;
+          read_reg(REG_EST_LATENCY, value);
+          check(est_cycle - written < 100, "EST_LATENCY read after the end of the clear sweep");
+          if (value !== 32'h0) begin
+            wrong_inside++;
+            fail($sformatf("clear %0d: EST_LATENCY %0d inside the clear sweep, expected 0", i, value));
+          end
+          read_reg(REG_UPDATES, base);
+          wait_updates(base, 3, $sformatf("clear %0d", i));
+          read_reg(REG_EST_LATENCY, value);
+          if (value !== 32'(UPDATE_LATENCY)) begin
+            wrong_after++;
+            fail($sformatf("clear %0d: EST_LATENCY %0d after three updates, expected %0d", i, value,
+                           UPDATE_LATENCY));
+          end
+          clears++;
+        end
+        frame_stream_on = 1'b0;
+      end
+    join
+
+    $display("%0d clears: EST_LATENCY wrong inside the sweep after %0d, after three updates after %0d",
+             clears, wrong_inside, wrong_after);
+    write_reg(REG_CTRL, 32'h2);
+    write_reg(REG_EST_CTRL, 32'h0000_0601);
+    clear_fields();
+    wait_estimator_idle();
+    write_reg(REG_OVERRUN, 32'h0);
+    wait_drained();
+  endtask
+
+  // ===========================================================================
+  // Field table rewrite between occurrences
+  // ===========================================================================
+  // Entry 2 is rewritten at a superframe position between two of its
+  // occurrences. The estimator's parameters after every captured update
+  // must equal those of a second run in which two entries hold the same
+  // occurrences from the start of the superframe. A write after occurrence
+  // k has started takes effect from occurrence k + 1, which starts the new
+  // SPACING after occurrence k with a sym_addr the new SYM_INCR above it.
+  localparam int REWRITE_PARAMS = 48;
+
+  typedef logic [63:0] param_words_t [REWRITE_PARAMS];
+
+  task automatic rewrite_run(input int rewrite_at, input logic [31:0] entries [8],
+                             input int updates, output param_words_t params);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] base;
+    logic [31:0] value;
+
+    reset_smp_est();
+    wait_estimator_idle();
+    write_reg(REG_SF_LEN, 32'(frame_beats - 1));
+    clear_fields();
+    write_field(2, entries[0], entries[1], entries[2], entries[3]);
+    if (entries[4] != 0) write_field(3, entries[4], entries[5], entries[6], entries[7]);
+    write_reg(REG_CTRL, 32'h1);
+    read_reg(REG_UPDATES, base);
+    frame_count = 0;
+
+    // capture under HOLD, then the updates
+    fork
+      stream_frames(2);
+      begin
+        if (rewrite_at >= 0) begin
+          wait (frame_count == 2 && frame_position >= rewrite_at);
+          write_reg(REG_FIELD_SHAPE + 16'h20, 32'h0003_030B);
+          write_reg(REG_FIELD_REF + 16'h20, 32'h012C_100A);
+          write_reg(REG_FIELD_SPACING + 16'h20, 32'd650);
+        end
+      end
+    join
+    write_reg(REG_CTRL, 32'h2);
+    expect_reg(REG_OVERRUN, 32'h0);
+    write_reg(REG_EST_CTRL, 32'h0000_0600);
+    wait_updates(base, updates, $sformatf("rewrite at %0d", rewrite_at));
+    write_reg(REG_EST_CTRL, 32'h0000_0601);
+    wait_estimator_idle();
+    read_reg(REG_UPDATES, value);
+    check(value - base === 32'(updates),
+          $sformatf("rewrite at %0d: %0d updates, expected %0d", rewrite_at, value - base, updates));
+
+    for (int s = 0; s < 16; s++) begin
+      for (int i = 0; i < 3; i++) begin
+        read_reg(REG_STATE + 16'(8 * (8 * s + i)), low);
+        read_reg(REG_STATE + 16'(8 * (8 * s + i) + 4), high);
+        params[3 * s + i] = {high, low};
+      end
+    end
+  endtask
+
+  task automatic test_field_rewrite();
+    // entry 2 as first written, and the expected occurrences as entries 2 and 3
+    logic [31:0] original [8] = '{32'hC000_0064, 32'h0003_070F, 32'd600, 32'h0064_000A, 0, 0, 0, 0};
+    logic [31:0] after_400 [8] = '{32'hC000_0064, 32'h0000_070F, 32'd600, 32'h0064_000A,
+                                   32'hC000_02EE, 32'h0002_030B, 32'd650, 32'h012C_1136};
+    logic [31:0] after_1000 [8] = '{32'hC000_0064, 32'h0001_070F, 32'd600, 32'h0064_000A,
+                                    32'hC000_0546, 32'h0001_030B, 32'd650, 32'h012C_119A};
+    param_words_t rewritten;
+    param_words_t expected;
+
+    reset_smp_est();
+    load_random_reference();
+    frame_beats = 3000;
+    frame_repeat = 1'b1;
+    for (int p = 0; p < frame_beats; p++) frame_signal[p] = random_beat();
+
+    // occurrences at 100 (sym_addr 10), 750 (310), 1400 (610), 2050 (910)
+    rewrite_run(400, original, 208, rewritten);
+    rewrite_run(-1, after_400, 208, expected);
+    for (int w = 0; w < REWRITE_PARAMS; w++) begin
+      check(rewritten[w] === expected[w],
+            $sformatf("rewrite at 400: parameter word %0d %h, %h with occurrences at 100, 750, 1400, 2050",
+                      8 * (w / 3) + w % 3, rewritten[w], expected[w]));
+    end
+
+    // occurrences at 100 (10), 700 (110), 1350 (410), 2000 (710)
+    rewrite_run(1000, original, 224, rewritten);
+    rewrite_run(-1, after_1000, 224, expected);
+    for (int w = 0; w < REWRITE_PARAMS; w++) begin
+      check(rewritten[w] === expected[w],
+            $sformatf("rewrite at 1000: parameter word %0d %h, %h with occurrences at 100, 700, 1350, 2000",
+                      8 * (w / 3) + w % 3, rewritten[w], expected[w]));
+    end
+
+    clear_fields();
+    frame_repeat = 1'b0;
+  endtask
+
+  // ===========================================================================
+  // REPEAT lowered during capture
+  // ===========================================================================
+  // Entry 2 is written for six occurrences, 500 beats apart from position 100,
+  // and lowered to two after its fourth has ended. It must take one more, at
+  // 2100, none at 2600, and two in the next superframe. The second run holds
+  // those occurrences in entries 2 and 3 from the start, and entry 3 is
+  // disabled before the third superframe. Neither entry has LAST, so no set is
+  // formed and the estimator runs during capture.
+  localparam int REPEAT_UPDATES = 112;
+
+  task automatic repeat_run(input string what, input logic [31:0] entries [8], input logic [15:0] address,
+                            input logic [31:0] data, output param_words_t params);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] base;
+    logic [31:0] value;
+
+    reset_smp_est();
+    wait_estimator_idle();
+    write_reg(REG_SF_LEN, 32'(frame_beats - 1));
+    clear_fields();
+    write_field(2, entries[0], entries[1], entries[2], entries[3]);
+    if (entries[4] != 0) write_field(3, entries[4], entries[5], entries[6], entries[7]);
+    write_reg(REG_CTRL, 32'h1);
+    write_reg(REG_EST_CTRL, 32'h0000_0600);
+    read_reg(REG_UPDATES, base);
+    frame_count = 0;
+
+    fork
+      stream_frames(3);
+      begin
+        wait (frame_count == 2 && frame_position >= 1800);
+        write_reg(address, data);
+      end
+    join
+    write_reg(REG_CTRL, 32'h2);
+    expect_reg(REG_OVERRUN, 32'h0);
+    write_reg(REG_EST_CTRL, 32'h0000_0601);
+    wait_estimator_idle();
+    read_reg(REG_UPDATES, value);
+    check(value - base === 32'(REPEAT_UPDATES),
+          $sformatf("%s: %0d updates, expected %0d from seven 4-word occurrences", what, value - base,
+                    REPEAT_UPDATES));
+
+    for (int s = 0; s < 16; s++) begin
+      for (int i = 0; i < 3; i++) begin
+        read_reg(REG_STATE + 16'(8 * (8 * s + i)), low);
+        read_reg(REG_STATE + 16'(8 * (8 * s + i) + 4), high);
+        params[3 * s + i] = {high, low};
+      end
+    end
+  endtask
+
+  task automatic test_repeat_lowered();
+    logic [31:0] lowered [8] = '{32'h8000_0064, 32'h0005_0703, 32'd500, 32'h0064_000A, 0, 0, 0, 0};
+    logic [31:0] direct [8] = '{32'h8000_0064, 32'h0001_0703, 32'd500, 32'h0064_000A,
+                                32'h8000_044C, 32'h0002_0703, 32'd500, 32'h0064_00D2};
+    param_words_t observed;
+    param_words_t expected;
+
+    reset_smp_est();
+    load_random_reference();
+    frame_beats = 2800;
+    frame_repeat = 1'b1;
+    for (int p = 0; p < frame_beats; p++) frame_signal[p] = random_beat();
+
+    // 100, 600, 1100, 1600, 2100 (sym_addr 10 to 410), then 100 and 600
+    repeat_run("REPEAT lowered to 2 at 1800", lowered, REG_FIELD_SHAPE + 16'h20, 32'h0001_0703, observed);
+    repeat_run("occurrences written directly", direct, REG_FIELD_START + 16'h30, 32'h0000_044C, expected);
+    for (int w = 0; w < REWRITE_PARAMS; w++) begin
+      check(observed[w] === expected[w],
+            $sformatf("REPEAT lowered: parameter word %0d %h, %h with occurrences at 100 to 2100 and 100, 600",
+                      8 * (w / 3) + w % 3, observed[w], expected[w]));
+    end
+
+    clear_fields();
+    frame_repeat = 1'b0;
+  endtask
+
+  // ===========================================================================
+  // clk_smp reset against coefficient accesses
+  // ===========================================================================
+  // rst_smp_n falls at steps of 0.3 ns through a coefficient write or read.
+  // The coefficient bank enters reset at the second clk_smp edge after the
+  // fall and leaves it at the fourth edge after the rise. An access is refused
+  // when the bank is in reset in its access cycle, the clk_smp cycle from the
+  // address handshake for a read and from one clk_cfg cycle after it for a
+  // write. The bench predicts every answer from these edges.
+  real aw_handshake_ns;
+  real ar_handshake_ns;
+
+  initial begin
+    aw_handshake_ns = 0.0;
+    ar_handshake_ns = 0.0;
+  end
+
+  always @(posedge clk_cfg) begin
+    if (s_axi_awvalid && s_axi_awready === 1'b1) aw_handshake_ns = $realtime;
+    if (s_axi_arvalid && s_axi_arready === 1'b1) ar_handshake_ns = $realtime;
+  end
+
+  // First clk_smp rising edge after a time
+  function automatic real smp_edge_after(input real time_ns);
+    return smp_period / 2.0 + real'($floor((time_ns - smp_period / 2.0) / smp_period + 1.0e-6) + 1) * smp_period;
+  endfunction
+
+  task automatic test_coef_reset();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [1:0]  expected;
+    logic [15:0] address;
+    logic [31:0] reset_value;
+    logic [31:0] held;
+    logic [31:0] written;
+    logic [31:0] mask;
+    real         offset;
+    real         fall;
+    real         entry;
+    real         leave;
+    real         access;
+    int          trials;
+    int          refused;
+
+    drive_idle(4);
+    wait_drained();
+    trials = 0;
+    refused = 0;
+    for (int step = 0; step < 80; step++) begin
+      offset = 0.05 + 0.3 * real'(step / 2);
+      address = REG_COEF_GAIN + 16'(16 * (step % 16)) + 16'(4 * ((step / 16) % 3));
+      mask = (address[3:2] == 2'd2) ? 32'h0003_FFFF : 32'h0000_FFFF;
+      reset_value = (address[3:2] == 2'd0) ? 32'h4000 : 32'h0;
+      held = ($urandom & mask) | 32'h1;
+      written = ~held & mask;
+      write_reg(address, held);
+
+      // write with an even step, read with an odd one
+      fork
+        begin
+          if (step % 2 == 0) axi_write(address, written, 4'hF, response);
+          else axi_read(address, data, response);
+        end
+        begin
+          #(offset);
+          fall = $realtime;
+          pulse_reset(0, rst_smp_min_ns);
+        end
+      join
+      wait_smp(8);
+
+      entry = smp_edge_after(fall) + smp_period;
+      leave = smp_edge_after(fall + rst_smp_min_ns) + 3.0 * smp_period;
+      access = (step % 2 == 0) ? aw_handshake_ns + 2.0 * smp_period : ar_handshake_ns;
+      expected = (entry <= access + 0.01 && access + 0.01 < leave) ? RESP_SLVERR : RESP_OKAY;
+      trials++;
+      refused += (response === RESP_SLVERR);
+      read_reg(address, value);
+      if (step % 2 == 0) begin
+        check(response === expected,
+              $sformatf("COEF write %0.2f ns after rst_smp_n fell: response %0d, expected %0d", access - fall,
+                        response, expected));
+        check(value === ((expected == RESP_OKAY && access >= leave) ? written : reset_value),
+              $sformatf("COEF write %0.2f ns after rst_smp_n fell, answered %0d: %h after the reset", access - fall,
+                        response, value));
+      end else begin
+        check(response === expected,
+              $sformatf("COEF read %0.2f ns after rst_smp_n fell: response %0d, expected %0d", access - fall,
+                        response, expected));
+        check(data === ((expected == RESP_SLVERR) ? 32'h0 : (access < entry) ? held : reset_value),
+              $sformatf("COEF read %0.2f ns after rst_smp_n fell, answered %0d: %h, held %h", access - fall,
+                        response, data, held));
+        check(value === reset_value, $sformatf("COEF read %0.2f ns after rst_smp_n fell: %h after the reset",
+                                               access - fall, value));
+      end
+
+      // the slave serves the next accesses
+      write_reg(REG_SF_OFFSET, 32'(step));
+      expect_reg(REG_SF_OFFSET, 32'(step));
+      write_reg(address, held);
+      expect_reg(address, held);
+      write_reg(address, reset_value);
+    end
+    $display("%0d COEF accesses cut by rst_smp_n, %0d refused", trials, refused);
+    check(refused > 0 && refused < trials, $sformatf("%0d of %0d accesses refused", refused, trials));
+    mirror_reset();
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   task automatic run_test(input string name);
@@ -2221,6 +2746,7 @@ module astilbe_tical_tb;
       "sample_path":   test_sample_path();
       "phases":        test_phases();
       "timing_phase":  test_timing_phase();
+      "timing_rate":   test_timing_rate();
       "carrier_phase": test_carrier_phase();
       "interlock":     test_interlock();
       "reset_smp":     test_reset_smp();
@@ -2232,6 +2758,11 @@ module astilbe_tical_tb;
       "scan_capture":  test_scan_capture();
       "upper_fields":  test_upper_fields();
       "forget_hold":   test_forget_hold();
+      "clear_post":    test_clear_post();
+      "clear_latency": test_clear_latency();
+      "field_rewrite": test_field_rewrite();
+      "repeat_lowered": test_repeat_lowered();
+      "coef_reset":    test_coef_reset();
       default:         fail($sformatf("no test named %s", name));
     endcase
   endtask

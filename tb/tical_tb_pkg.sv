@@ -26,6 +26,7 @@ package tical_tb_pkg;
   localparam logic [15:0] REG_TIMING_PHASE  = 16'h100C;
   localparam logic [15:0] REG_UPDATES       = 16'h1010;
   localparam logic [15:0] REG_SETS          = 16'h1014;
+  localparam logic [15:0] REG_EST_LATENCY   = 16'h1018;
   localparam logic [15:0] REG_STATE         = 16'h2000;
   localparam logic [15:0] REG_SYM0          = 16'h4000;
   localparam logic [15:0] REG_SYM1          = 16'h4400;

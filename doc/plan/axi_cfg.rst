@@ -24,14 +24,15 @@ IDLE          awvalid and wvalid both high: raise awready and wready. Otherwise 
 WRITE_ACCEPT  ready high for one cycle, address, data and strobes registered
 READ_ACCEPT   arready high for one cycle, address registered
 EXECUTE       local register written or read, coefficient read or merged, or bridge request raised
-COEF_WRITE    coefficient write pulse, one clk_cfg cycle
+COEF_WRITE    coefficient write pulse, one clk_cfg cycle, response from coef_taken
 BRIDGE_WAIT   waits for the bridge acknowledge, a clk_est reset or the time-out
 RESPOND       bvalid or rvalid high until bready or rready
 ============  ================================================================================
 
 For a local access, bvalid or rvalid rises three clk_cfg cycles after the
-valid inputs are first sampled, and four for a coefficient write. A bridge access takes about ten
-clk_cfg cycles, set by the two synchronisers and the clk_est access.
+valid inputs are first sampled, and four for a write to a coefficient register,
+whether the bank carries it out or not. A bridge access takes about ten clk_cfg
+cycles, set by the two synchronisers and the clk_est access.
 
 Local Registers and Coefficients
 --------------------------------
@@ -51,8 +52,19 @@ clk_cfg flop and spans two clk_smp cycles. A clk_smp flop delays it, and the
 bank sees coef_wr = pulse and not delayed pulse, which is high in exactly one
 clk_smp cycle. The OVERRUN clear reaches the capture unit the same way.
 
-While the clk_smp domain is in reset (its reset_sync output, read in EXECUTE),
-coefficient accesses are answered SLVERR and nothing is written.
+The bank decides whether it carries out an access, and the sequencer answers
+from the bank's flag coef_taken, a clk_smp flop that is high in the cycle after
+each clk_smp edge at which the bank was out of reset. Sampled at the end of
+EXECUTE, it tells whether the bank was out of reset when it registered the read
+data, and at the end of COEF_WRITE whether the bank made the write. A read, and
+an access to an unused word (0x020C + 16s), is answered from it at the end of
+EXECUTE, and nothing is written to an unused word. A write to a coefficient
+register always passes through COEF_WRITE and sends its pulse, and it is
+answered at the end of COEF_WRITE. Every access from 0x0200 to 0x02FF is
+answered OKAY when the sampled coef_taken is high and SLVERR when it is low,
+and a read answered SLVERR returns 0. coef_taken changes one clk_smp cycle
+before the clk_cfg edge that samples it, so this path is timed like the read
+data.
 
 Bridge
 ------
@@ -109,9 +121,10 @@ ROW_READ    table read, row loaded into the stage                               
 ==========  ==================================================================  =========
 
 A symbol store word is written by read, merge and write, because the macro has
-no write mask. ROW_WRITE and ROW_READ act when WSTRB[0] is set, and their TABLE
-bit counts only when WSTRB[1] is set. The row stage (table_stage) is 256 data
-flops without reset, so it reads unknown until it is first written.
+no write mask. ROW_WRITE and ROW_READ act when WSTRB[0] is set, and address the
+derivative table only when WSTRB[1] is set and TABLE is 1, the pulse table
+otherwise. The row stage (table_stage) is 256 data flops without reset, so it
+reads unknown until it is first written.
 
 The symbol stores and tables are single-port macros. The bridge drives each
 wrapper's host port with a one-cycle enable that is also the wrapper's port
@@ -119,11 +132,10 @@ select. The bridge touches a memory only under HOLD with IDLE high, when the
 reference generator reads nothing, so no arbitration is needed. IDLE is the
 estimator's idle output with the reference generator not busy.
 
-EST_CTRL, SYM_STEP and the row stage are cleared only by the clk_est reset. A
-clk_cfg reset, seen in clk_est through u_sync_cfg_to_est, returns the access
-sequencer and the acknowledge to idle and drops rd_req. The estimator may still
-complete a state read that was abandoned this way, and its rd_ack is ignored in
-idle.
+EST_CTRL and SYM_STEP are cleared only by the clk_est reset. A clk_cfg reset,
+seen in clk_est through u_sync_cfg_to_est, returns the access sequencer and the
+acknowledge to idle and drops rd_req. The estimator may still complete a state
+read that was abandoned this way, and its rd_ack is ignored in idle.
 
 Requests that Meet
 ------------------
@@ -163,7 +175,6 @@ clk_smp                in   1                 sample clock, from u_occ_smp
 clk_est                in   1                 estimator clock, from u_occ_est
 rst_est_n              in   1      clk_est    u_rst_est output
 est_in_reset           in   1      clk_cfg    rst_est_n seen through u_sync_est_to_cfg
-smp_in_reset           in   1      clk_smp    inverted u_rst_smp output
 cfg_in_reset_est       in   1      clk_est    rst_cfg_n seen through u_sync_cfg_to_est
 s_axi_*                            clk_cfg    AXI4-Lite slave, Astilbe-TICAL Interface, section 2
 cap_en                 out  1      clk_smp    CTRL.CAP_EN
@@ -181,6 +192,7 @@ coef_wr_data           out  18     clk_smp    field value
 coef_rd_sub            out  4      clk_smp    sub-stream read
 coef_rd_field          out  2      clk_smp    field read
 coef_rd_data           in   18     clk_smp    read data, one clk_smp cycle after the select
+coef_taken             in   1      clk_smp    bank out of reset at the last clk_smp edge
 hold                   out  1      clk_est    EST_CTRL.HOLD
 clear                  out  1      clk_est    EST_CTRL.CLEAR, one-cycle pulse
 forget_shift           out  4      clk_est    EST_CTRL.FORGET_SHIFT

@@ -24,7 +24,8 @@ the next valid beat gets SF_OFFSET. A strobe that gives the same position as
 the counter would have given is in step and changes nothing. Any other strobe
 realigns the counter, and the field table is disarmed until the end of the
 superframe that it starts, so no field is taken from a superframe whose start
-was not seen.
+was not seen. A realigning strobe that gives its beat a position of SF_LEN or
+more arms the entries at that beat, because the next beat starts a superframe.
 
 The boundary output is high for one clk_smp cycle, two cycles after the beat
 at position 0 entered the sample port. The coefficient bank applies a waiting
@@ -41,13 +42,16 @@ position below and takes WORDS beats.
 
 .. code-block:: text
 
-   start(k)    = START + k * SPACING          (24 bits, modulo 2^24)
+   start(0)    = START
+   start(k)    = start(k-1) + SPACING         (k = 1 .. REPEAT - 1)
    beat(k, i)  = start(k) + i * STRIDE_ODD    (i = 0 .. WORDS - 1)
-   sym_addr(k) = SYM_BASE + k * SYM_INCR      (12 bits, modulo 4096)
+   sym_addr(0) = SYM_BASE
+   sym_addr(k) = sym_addr(k-1) + SYM_INCR     (12 bits, modulo 4096)
    STRIDE_ODD  = STRIDE with bit 0 forced to 1
 
 An occurrence counts its stride in valid beats, so it finishes normally when it
-crosses the end of the superframe. A start position that the counter never
+crosses the end of the superframe. An occurrence in progress also completes
+when a strobe realigns the count. A start position that the counter never
 reaches is never taken. The capture unit forces bit 0 of the stride to 1 itself
 (strides 1, 3, ..., 255), because the beat phase of word i is
 (p0 + i * STRIDE) mod 4. An odd stride steps through all four phases in any
@@ -57,17 +61,21 @@ stride of 0 mod 4 only one.
 
 The entries are armed at the last beat of every superframe (the beat whose
 position is SF_LEN or more), which restarts each enabled entry at occurrence 0.
-An entry then stays armed until its occurrence REPEAT - 1 has started or a
-realigning strobe disarms it. The following rules decide which occurrences are
+An entry then stays armed until it starts an occurrence k of REPEAT - 1 or
+more, with REPEAT as it is at that start, or until a realigning strobe disarms
+it. An entry whose REPEAT is lowered below the occurrences already taken
+therefore takes one more. The following rules decide which occurrences are
 captured.
 
 1. One occurrence is captured at a time. An occurrence that starts while
    another is being captured, up to and including the beat of its last word,
    is dropped.
 2. When two entries start on the same beat, the lower entry number is taken
-   and the others are dropped.
-3. While CAP_EN is 0, no occurrence starts. An occurrence already started
-   completes.
+   and the others are dropped. The others are dropped also when rule 4
+   refuses the lower entry.
+3. An occurrence that comes while CAP_EN is 0 or est_in_reset is high is
+   dropped, and its entry moves on. An occurrence already started when CAP_EN
+   falls completes.
 4. An occurrence starts only if the buffer at the ring pointer is free. An
    entry without LAST also needs at least two free buffers, so one buffer
    always stays free for the field that ends the estimate.
@@ -76,8 +84,21 @@ captured.
    next occurrence.
 
 OVERRUN saturates at 0xFFFF. The overrun_clear pulse sets it to 0 and takes
-priority over a skip in the same cycle. While est_in_reset is high, no
-occurrence starts and no skip is counted.
+priority over a skip in the same cycle.
+
+The field table can be written during capture. A write is in force from the
+clk_smp cycle in which its bvalid rises, and each beat is compared with the
+table two clk_smp cycles after it entered the sample port. ENABLE, START and
+SYM_BASE are read only at the beat that arms the entry, so a write of them
+takes effect from the next superframe. The other fields are read at the beat
+that starts an occurrence, and every field of that occurrence comes from the
+table as it was when that beat was compared. Occurrence k therefore starts at
+the beat at position start(k-1) + SPACING, with SPACING as it was when that
+beat was compared, and adds the SYM_INCR of the same moment. When a write puts
+start(k-1) + SPACING at or before a position already compared, no beat
+matches. The entry then takes no further occurrence in that superframe unless
+a later write moves start(k-1) + SPACING ahead of the count again, and it is
+armed as usual at the end of the superframe.
 
 Buffers and Words
 -----------------
@@ -104,7 +125,7 @@ while the buffer is full. The descriptor bits are listed below (56 bits).
 Bits       Field      Content
 =========  =========  ===================================================
 [0]        store      STORE of the entry
-[12:1]     sym_addr   SYM_BASE + k * SYM_INCR, modulo 4096
+[12:1]     sym_addr   sym_addr(k)
 [36:13]    start_pos  position of the first captured beat, start(k)
 [44:37]    stride     STRIDE_ODD
 [51:45]    words      WORDS - 1

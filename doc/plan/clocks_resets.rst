@@ -113,6 +113,9 @@ meet the conditions below.
 * scan_en changes only while scan_clk is low.
 * scan_en stays low for at least 10 ns after it falls, so that both capture
   pulses of each controller have passed before shift resumes.
+* scan_clk does not rise from the fall of scan_en until 10 ns after it, so
+  that the clk_cfg and clk_fec domains capture on scan_clk only after both
+  capture pulses of each controller have passed.
 
 The 10 ns after a test_mode change cover three clk_cfg edges (6 ns), the
 slowest switch, with the raw clock's insertion delay and margin. A test latch
@@ -396,12 +399,14 @@ reset synchronisers are not scanned.
 
 A domain sees a foreign reset through a plain sync_2ff fed from the port, so
 the foreign reset both asserts and releases two to three of its own cycles
-after the port. The synchronisers are given below.
+after the port. clk_cfg is the exception for the clk_smp reset, which reaches
+it only through the coefficient bank as described below. The synchronisers are
+given below.
 
 ==================  ===========  ========  ====================================================
 Instance            Port reset   Clock     Used by
 ==================  ===========  ========  ====================================================
-u_rst_smp           rst_smp_n    clk_smp   every clk_smp flop, and the coefficient access check in clk_cfg
+u_rst_smp           rst_smp_n    clk_smp   every clk_smp flop but the coefficient bank, and u_coef_bank.u_sync_rst
 u_rst_cfg           rst_cfg_n    clk_cfg   every clk_cfg flop
 u_rst_est           rst_est_n    clk_est   every clk_est flop
 u_sync_est_to_smp   rst_est_n    clk_smp   coef_bank (drops a pending set), capture
@@ -410,8 +415,16 @@ u_sync_smp_to_est   rst_smp_n    clk_est   rls_est (clear sweep), ref_gen, coef_
 u_sync_cfg_to_est   rst_cfg_n    clk_est   clk_est side of the bridge
 ==================  ===========  ========  ====================================================
 
-The coefficient access check uses the clk_smp domain reset directly, because
-clk_cfg and clk_smp are related and the path is timed.
+The coefficient bank takes the output of u_rst_smp through a sync_2ff of its
+own (u_coef_bank.u_sync_rst), because that output falls asynchronously and
+clk_cfg must not sample it. The bank is reset by the synchronised level, which
+falls on the second or third clk_smp edge after rst_smp_n falls and rises two
+edges after the clk_smp domain leaves reset. The same level gates the bank's
+manual writes and is copied at every clk_smp edge into the flop coef_taken.
+The configuration slave sees the clk_smp reset only as coef_taken, which
+changes only at clk_smp edges and is timed as a path between the related
+clocks. The slave answers each coefficient access from the value that decided
+it in the bank.
 
 Reset Lengths
 -------------
@@ -445,7 +458,7 @@ A reset of one domain alone does the following to the others.
 Reset      Effect on the other domains
 =========  ============================================================================================
 rst_smp_n  clk_est clears all 16 sub-stream states and drops a pending set. clk_cfg answers coefficient
-           accesses SLVERR and keeps its registers.
+           accesses SLVERR while the coefficient bank is in reset and keeps its registers.
 rst_est_n  clk_smp drops a pending set, and capture stops an occurrence and drains its buffers. clk_cfg sets EST_RESET, answers
            bridge accesses SLVERR and drops an outstanding bridge request.
 rst_cfg_n  clk_est returns its side of the bridge to idle and abandons an access in progress. HOLD,

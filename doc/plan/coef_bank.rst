@@ -49,11 +49,15 @@ through its synchronised copy of the clk_smp reset.
 Resets
 ------
 
-rst_n clears set_ack, the arm flag and swap_count and loads the reset values
-into the active set. est_in_reset is the clk_est reset synchronised into
-clk_smp by a plain two-flop synchroniser, and it is used as synchronous logic.
-While it is high, no copy takes place, set_ack is low and the request is not
-armed, so a pending request is dropped without a copy and the handshake
+rst_n is the clk_smp domain reset, which is asserted asynchronously. The bank
+takes it through a sync_2ff (u_sync_rst) and acts only on the synchronised
+level, so its reset begins on the second or third edge after rst_n falls and
+ends two edges after rst_n rises. While that level is low, the bank clears
+set_ack, the arm flag and swap_count, loads the reset values into the active
+set and makes no manual write. est_in_reset is the clk_est reset synchronised
+into clk_smp by a plain two-flop synchroniser, and it is used as synchronous
+logic. While it is high, no copy takes place, set_ack is low and the request is
+not armed, so a pending request is dropped without a copy and the handshake
 returns to idle. The active set keeps its values through an est_in_reset. The
 shadow set in coef_post has no reset, and it is never copied while
 est_in_reset is high.
@@ -73,6 +77,12 @@ coef_rd_field are presented. It shows the field as held in the cycle of the
 request, before a write or copy at the end of that cycle. The gain and offset
 are returned in bits [15:0] with bits [17:16] zero, and field 3 reads as zero.
 
+coef_taken is a flop that takes the synchronised reset level at every edge. In
+the cycle after an edge it is high exactly when the bank was out of reset at
+that edge, so it tells whether a write presented there was made and whether the
+read data registered there came from a bank out of reset. The configuration
+unit answers every manual access from it.
+
 Ports
 -----
 
@@ -83,7 +93,7 @@ clk_smp except set_req and shadow_set, which come from clk_est.
 Port           Dir  Width     Function
 =============  ===  ========  ===============================================
 clk            in   1         clk_smp
-rst_n          in   1         clk_smp reset, synchronous, active low
+rst_n          in   1         clk_smp domain reset, active low, synchronised inside
 set_req        in   1         set offered, level, from clk_est
 shadow_set     in   800       shadow set, stable while set_req is high
 set_ack        out  1         set taken, level, to clk_est
@@ -97,6 +107,7 @@ coef_wr_data   in   18        write data
 coef_rd_sub    in   4         sub-stream of the read
 coef_rd_field  in   2         field of the read
 coef_rd_data   out  18        read data, one cycle later
+coef_taken     out  1         bank out of reset at the last edge
 swap_pending   out  1         synchronised request waiting for a boundary
 swap_count     out  16        sets copied, wrapping
 lane_gain      out  4x4x16    gain of s(k, p), [k][p]

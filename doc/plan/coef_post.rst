@@ -43,8 +43,12 @@ of each sub-stream is therefore unchanged by the adjustment, and the next
 estimate measures only the residual against the new reference. Because the
 mean is taken over the total delays and not over the residuals, the timing
 phase does not halve or oscillate. With every sub-stream sampling 0.40 sample
-late, the model settles at T = 0.40 after three estimates (0.357, 0.398,
-0.400), and a mean over the residuals alone alternates between 0.36 and 0.04.
+late (SYM_STEP 0x4000, converters at 0.4 of full scale with 0.5 LSB of
+noise, FORGET_SHIFT 6, 72 updates of each sub-stream per estimate), the model
+gives T = 0.173, 0.292, 0.358, 0.385, 0.395, 0.398, 0.399 and 0.400 after the
+first eight estimates and stays within 0.0003 sample of 0.40 up to the
+twelfth. A mean over the residuals alone alternates between about 0.15 and
+0.25.
 
 Sequence
 --------
@@ -79,8 +83,11 @@ estimate waits until it is low again. set_pending is high while set_req is
 high.
 
 The clk_smp reset seen in clk_est (smp_in_reset) abandons the sequence and
-drops set_req, par_hold, par_req and adj_valid and the pending flag. The
-timing phase is kept, because the estimator then clears every d to 0 and
+drops set_req, par_hold, par_req and adj_valid and the pending flag. A CLEAR
+pulse (clear) abandons the sequence in the same way but leaves set_req alone,
+so a set already offered is taken whole by the coefficient bank and no set is
+offered from an abandoned sequence. In both cases the timing phase keeps the
+value that it holds, because the estimator then clears every d to 0 and
 D_s = T describes the same total delay.
 
 Shadow Set
@@ -110,6 +117,7 @@ Port             Dir    Width  Function
 clk              in     1      clk_est
 rst_n            in     1      clk_est reset, synchronous, active low
 smp_in_reset     in     1      clk_smp reset seen in clk_est
+clear            in     1      EST_CTRL.CLEAR write, one-cycle pulse
 last_done        in     1      estimate complete, from rls_est
 par_hold         out    1      hold updates for parameter reads
 par_req          out    1      parameter read request

@@ -5,8 +5,10 @@ The reference generator (u_ref_gen, clk_est) turns every captured sample into
 one update for the estimator. For each sample it finds the symbol position of
 the sample, reads a window of 16 known symbols and one row of the pulse and
 derivative tables, and forms the reference r_I, r_Q and the derivatives r_I',
-r_Q' by four 16-term signed sums, accumulated four taps a pass. It takes the capture buffers in ring order
-and releases each one when its last update has been accepted.
+r_Q' by four 16-term signed sums, accumulated four taps a pass. The table row
+is the nearest one to the sample's position. The generator takes the capture
+buffers in ring order and releases each one when its last update has been
+accepted.
 
 Buffer Sequence
 ---------------
@@ -16,10 +18,11 @@ pointer, with that buffer's release low and HOLD low. It then latches the
 buffer's descriptor, the timing phase T and SYM_STEP, which stay fixed for the
 whole buffer. The start position T x SYM_STEP and the word step
 2 x STRIDE x SYM_STEP are formed by a shift-and-add multiplier in 16 cycles.
-The words are then processed in address order, each in two sample times, and
-the ring pointer moves on after the last word has been processed. The next
-buffer can start while the updates of the previous one are still waiting in
-the queue.
+In the same 16 cycles a restoring division forms the reciprocal rec of
+SYM_STEP (Symbol Position), one quotient bit a cycle. The words are then
+processed in address order, each in two sample times, and the ring pointer
+moves on after the last word has been processed. The next buffer can start
+while the updates of the previous one are still waiting in the queue.
 
 Each word takes one start cycle and 24 step cycles. The steps of one sample
 time are listed below. The buffer word is read in step 0 of the first sample
@@ -30,7 +33,7 @@ macro output.
 ====  ==============================================================
 Step  Action
 ====  ==============================================================
-0     symbol position of the sample, window base and row
+0     symbol position of the sample, window base, row and delta
 1     read the store word holding the first symbol of the window
 2     read the next store word
 3     select the 16 symbols, read the row for taps 0 to 3
@@ -40,18 +43,19 @@ Step  Action
 7     add taps 0 to 3 to the four sums
 8     add taps 4 to 7
 9     add taps 8 to 11
-10    add taps 12 to 15
-11    round and saturate the sums into the update queue
+10    add taps 12 to 15, round the product delta x rec into e
+11    round and saturate the sums, write them and e into the update queue
 ====  ==============================================================
 
 Steps 4 to 10 overlap the passes, each pass moving one stage per step. The
-queue holds four pairs of updates. A word starts only when at least two pairs
-are free, so a started word never waits for the estimator. The first update of
-a buffer is offered 30 cycles after the generator sees the synchronised full
-flag, and at most 33 cycles after the full flag rises. The generator produces
-four updates in 25 cycles, which is less than half the estimator's time for
-them at EST_MACS = 6, so at every accepted EST_MACS the estimator sets the
-rate.
+product delta x rec is formed in steps 1 to 9 from the radix-4 digits of rec,
+one digit a step. The queue holds four pairs of updates. A word starts only
+when at least two pairs are free, so a started word never waits for the
+estimator. The first update of a buffer is offered 30 cycles after the
+generator sees the synchronised full flag, and at most 33 cycles after the
+full flag rises. The generator produces four updates in 25 cycles, which is
+less than half the estimator's time for them at EST_MACS = 6, so at every
+accepted EST_MACS the estimator sets the rate.
 
 Symbol Position
 ---------------
@@ -62,7 +66,7 @@ The symbol position of the sample is t = (u + T) x SYM_STEP, in symbols from
 the descriptor's sym_addr. It is computed exactly in Q.32 and kept modulo
 2^44, which leaves 12 integer bits, the size of a store. The position is then
 rounded to the nearest 1/64 symbol, which gives the integer symbol i and the
-table row.
+table row. delta is the position minus the row's position, in 2^-32 symbol.
 
 .. code-block:: text
 
@@ -71,10 +75,38 @@ table row.
    i     = t_rnd[43:32]                            integer symbol, mod 4096
    row   = t_rnd[31:26]                            0 to 63
    base  = (i - 7 + sym_addr) mod 4096
+   delta = t_rnd[25:0] - 2^25                      signed, -2^25 to 2^25 - 1
 
 Row r of a table must therefore hold the pulse (or its derivative) for a
 fractional offset of r/64 symbol. A negative position wraps to the end of the
 store.
+
+The residual e is delta converted to sample times, which is about
+delta / SYM_STEP. It uses h, m and rec, formed once a buffer from the latched
+SYM_STEP, and e is shared by the I and Q updates of a sample time. The
+reference stays that of the row, and each update carries e as the position
+residual (upd_residual). The estimator adds it to the delay in its prediction
+error (Estimator, Lane Program), which moves the reference to the sample's
+exact position.
+
+.. code-block:: text
+
+   h     = index of the highest set bit of SYM_STEP              0 to 15
+   m     = SYM_STEP << (15 - h)                                  2^15 to 2^16 - 1
+   rec   = floor((2^32 - 1) / m)                                 unsigned, 17 bits
+   e     = sat18((delta * rec + 2^(16 + h)) >>> (17 + h))        signed Q1.16, in samples
+
+e is 0 when SYM_STEP is 0. It saturates to -2^17 or 2^17 - 1 (2 samples)
+only when SYM_STEP is below 0x0100 (more than 256 samples a symbol), where
+half a row is more than 2 samples.
+
+In the model, with both converters at 0.4 of full scale, 0.5 LSB of noise,
+FORGET_SHIFT 6, 72 updates of each sub-stream per estimate and sub-stream
+delays of 0.30 sample on average with skews of up to 0.06 sample, the timing
+phase settles within 0.0005 sample of the mean delay and every lane delay
+within 0.0015 sample of its sub-stream's delay (0.0008 sample from SYM_STEP
+0x2A00 up). These figures hold from the ninth to the twelfth estimate at each
+SYM_STEP tried, 0x1000, 0x2A00, 0x3300, 0x4000, 0x5500, 0x8000 and 0xFF00.
 
 Window and Sums
 ---------------
@@ -100,9 +132,9 @@ Updates
 -------
 
 Each sample time gives two updates, one for the I sample and one for the Q
-sample taken at that time, with the same reference values. The updates of a
-word are issued in the order below, where p is the beat phase from the word's
-tag.
+sample taken at that time, with the same reference values and residual. The
+updates of a word are issued in the order below, where p is the beat phase
+from the word's tag.
 
 =====  ========  ===============  ==========  =================
 Order  Position  Sample           upd_sub     upd_y (word bits)
@@ -181,6 +213,7 @@ upd_ri         out  16      r_I, signed Q3.12
 upd_rq         out  16      r_Q, signed Q3.12
 upd_di         out  16      r_I', signed Q3.12
 upd_dq         out  16      r_Q', signed Q3.12
+upd_residual   out  18      position residual e, signed Q1.16 (samples)
 upd_last       out  1       last update of a LAST field
 =============  ===  ======  ==================================================
 

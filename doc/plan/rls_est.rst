@@ -15,8 +15,9 @@ of these units apart.
 Recursion
 ---------
 
-An update of sub-stream s takes the sample y, the reference r_I, r_Q and its
-derivative d_I, d_Q. The regressor is x = [r_I, r_Q, 1, r'] with
+An update of sub-stream s takes the sample y, the reference r_I, r_Q, its
+derivative d_I, d_Q and the position residual e_res of the sample (Reference
+Generator, Symbol Position). The regressor is x = [r_I, r_Q, 1, r'] with
 r' = a d_I + b d_Q, formed from the sub-stream's current a and b. The estimate
 is theta = [a, b, c, d]. With k = FORGET_SHIFT the forgetting factor is
 lambda = 1/(1 + 2^-k), so dividing by lambda is a shift and an add.
@@ -33,7 +34,7 @@ below 1. The update is
    w     = 2^k + x' Pn x
    inv   = 2^k / w
    g     = pi * inv
-   e     = y - theta' x
+   e     = y - theta' x - e_res r'
    theta = theta + g e 2^-k
    Pn    = (Pn - g pi' 2^-k) (1 + 2^-k)
 
@@ -73,6 +74,8 @@ r_I, r_Q, d_I, d_Q   16       Q3.12     from the reference generator
 theta (stored)       32       Q4.28     operand is theta >>> 8 (F20)
 Pn (stored)          32       Q10.22    operand is Pn >>> 8 (F14)
 r'                   24       F12       accumulator >>> 20
+e_res                18       F16       position residual in samples
+d_op                 24       F20       d + e_res, operand of d in e
 q, v, pi, g          24       F13       accumulator >>> 13, >>> 13, >>> 22
 e                    24       F21       accumulator >>> 11
 s                    48       F25       accumulator, to the reciprocal
@@ -126,7 +129,9 @@ update is accepted. A MAC operation issued in cycle t has its result in the
 accumulator at the end of cycle t + 2, and the value taken from it can be used
 by an operation issued in cycle t + 4. A memory read issued in cycle t can be
 used from cycle t + 2. An operation listed with a preload starts a new
-accumulation from that value, and a negated product is subtracted.
+accumulation from that value, and a negated product is subtracted. A stored
+term is preloaded whole, as its 32-bit word aligned to the product (Pn << 4,
+c << 4).
 
 =====  ==================================  ==================================  ===========================
 Cycle  MAC 0                               MAC 1                               Memories
@@ -142,7 +147,7 @@ Cycle  MAC 0                               MAC 1                               M
 8                                          2 q_3 + Pn_33 r' (v)
 9                                          y - c - a r_I
 10     q_2 + q_1 r_Q                       - b r_Q
-11     + q_0 r_I                           - d r' (e)
+11     + q_0 r_I                           - (d + e_res) r' (e)
 12     + v r' (s)                          q_0 + Pn_03 r' (pi_0)
 13                                         q_1 + Pn_13 r' (pi_1)
 14                                         q_2 + Pn_23 r' (pi_2)
@@ -164,6 +169,12 @@ Cycle  MAC 0                               MAC 1                               M
 36                                                                             write par 0
 37                                                                             write par 1
 =====  ==================================  ==================================  ===========================
+
+The operand of d in cycle 11 is d_op = sat24((theta_d >>> 8) + (e_res <<< 4)),
+where theta_d is the stored Q4.28 word of d, so the residual is aligned to the
+F20 operand. The sum is registered in cycle 6 and saturated in place in cycle
+7. Every other use of d (its write-back, the phase adjustment and the
+parameter reads) takes the stored word.
 
 The product of MAC 0 and of MAC 1 in each of cycles 25 to 31 goes to one of
 the two write-back channels, which take three cycles (shift, add and growth
@@ -280,11 +291,14 @@ Clear and Reset
 A clear sweep writes the cleared values into all 128 words of both memories,
 one word a cycle, and takes 128 cycles. It is started by rst_est_n, by a CLEAR
 pulse and by smp_in_reset (the clk_smp reset seen through a synchroniser). A
-CLEAR pulse or smp_in_reset also abandons every update in flight, so nothing
-is written back after the sweep starts, and drops a pending parameter read or
-phase adjustment. While smp_in_reset is high the sweep restarts from word 0
-in every cycle, so the states are cleared in full after it falls. No update,
-state read, parameter read or phase adjustment is accepted during a sweep.
+CLEAR pulse or smp_in_reset also abandons every update in flight and drops a
+parameter read or phase adjustment in progress, and the sweep writes word 0 in
+the next cycle. Nothing from before the pulse is therefore written after the
+sweep starts. The post-processing unit abandons its sequence in the same cycle
+(Coefficient Post-processing section). While smp_in_reset is high the sweep
+restarts from word 0 in every cycle, so the states are cleared in full after
+it falls. No update, state read, parameter read or phase adjustment is
+accepted during a sweep.
 
 State Reads
 -----------
@@ -342,6 +356,7 @@ upd_sub                     in     4      sub-stream
 upd_y                       in     12     sample, signed
 upd_ri, upd_rq              in     16     reference, signed Q3.12
 upd_di, upd_dq              in     16     reference derivative, signed Q3.12
+upd_residual                in     18     position residual e_res, signed Q1.16 (samples)
 upd_last                    in     1      last update of the estimate
 rd_req                      in     1      state read request
 rd_addr                     in     8      state word

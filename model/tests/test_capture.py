@@ -82,6 +82,33 @@ def test_repeat_spacing_and_symbol_increment():
     assert [f.buffer for f in result.fills] == [0, 1, 2]
 
 
+def rewrite_case(write_cycle, spacing):
+    entry = FieldEntry(enable=True, start=100, last=True, words=16, stride=7, repeat=4, spacing=600,
+                       sym_base=10, sym_incr=100)
+    rewritten = FieldEntry(enable=True, start=100, last=True, words=12, stride=3, repeat=4,
+                           spacing=spacing, sym_base=10, store=1, sym_incr=300)
+    result = run_capture(stream(6000), config(FieldEntry(), FieldEntry(), entry, sf_len=2999),
+                         hold=None, table_writes=[(write_cycle, 2, rewritten)])
+    return [(f.descriptor.start_pos, f.descriptor.sym_addr, f.descriptor.store, f.descriptor.words_m1)
+            for f in result.fills]
+
+
+def test_table_write_applies_to_next_occurrence():
+    # Cycle c carries position c - 3000 of the second superframe, and a write
+    # in force from cycle c is first compared with the beat before it.
+    assert rewrite_case(3400, 650) == [(100, 10, 0, 15), (750, 310, 1, 11), (1400, 610, 1, 11),
+                                       (2050, 910, 1, 11)]
+    assert rewrite_case(3701, 650) == [(100, 10, 0, 15), (750, 310, 1, 11), (1400, 610, 1, 11),
+                                       (2050, 910, 1, 11)]
+    assert rewrite_case(3702, 650) == [(100, 10, 0, 15), (700, 110, 0, 15), (1350, 410, 1, 11),
+                                       (2000, 710, 1, 11)]
+
+
+def test_spacing_written_behind_the_count_ends_the_superframe():
+    assert rewrite_case(3651, 550)[:2] == [(100, 10, 0, 15), (650, 310, 1, 11)]
+    assert rewrite_case(3652, 550) == [(100, 10, 0, 15)]
+
+
 def test_same_beat_lower_entry_wins_and_overlap_is_dropped():
     low = FieldEntry(enable=True, start=10, words=4, stride=1)
     high = FieldEntry(enable=True, start=10, words=4, stride=1)

@@ -19,17 +19,21 @@ def channels(seed, amplitude=0.45, delay_spread=0.1):
                         delay_spread * rng.uniform(-1, 1)) for _ in range(16)]
 
 
-def run_both(chans, samples, forget_shift, p0=16.0, timing_phase=0.0, seed=3, phase=None):
+def run_both(chans, samples, forget_shift, p0=16.0, timing_phase=0.0, seed=3, phase=None,
+             rows=0, drop_residual=False):
     if phase is not None:
         chans = [rls.Channel(c.amplitude, phase, c.offset, c.delay) for c in chans]
     reference = rls.Reference(samples // 4 + 40, seed)
-    records = rls.synthetic_records(chans, reference, samples, timing_phase, 1.0, seed + 1)
+    records = rls.synthetic_records(chans, reference, samples, timing_phase, 1.0, seed + 1,
+                                    rows=rows)
     fixed = rls.initial_states(int(p0 * (1 << rls.COV_F)))
     floating = [rls.float_initial(s, p0) for s in range(16)]
-    for sub, y, ri, rq, di, dq, _ in records:
-        fixed[sub] = rls.update(fixed[sub], y, ri, rq, di, dq, forget_shift)
+    for sub, y, ri, rq, di, dq, _, residual in records:
+        if drop_residual:
+            residual = 0
+        fixed[sub] = rls.update(fixed[sub], y, ri, rq, di, dq, forget_shift, residual)
         floating[sub] = rls.float_update(floating[sub], y / 2048, ri / 4096, rq / 4096,
-                                         di / 4096, dq / 4096, forget_shift)
+                                         di / 4096, dq / 4096, forget_shift, residual / 65536)
     return chans, fixed, floating
 
 
@@ -69,6 +73,62 @@ def test_residual_phase_ninety_degrees():
     to_truth, to_float = worst(chans, fixed, floating)
     assert max(to_float) < 5e-5
     assert to_truth[3] < 3e-3
+
+
+# -----------------------------------------------------------------------------
+# Residual of the row in the error term
+# -----------------------------------------------------------------------------
+def test_error_term_uses_delay_plus_residual():
+    # y is the reference moved by d + e_res along r', so the error holds only
+    # the rounding of y (half an LSB, 512 in F21) and the floor of r' to F12
+    # times d + e_res (up to 120).
+    rng = random.Random(21)
+    for _ in range(500):
+        sub = rng.randrange(16)
+        state = rls.initial_state(sub)
+        a = rng.uniform(0.3, 0.6)
+        state.theta[0 if sub < 8 else 1] = int(a * (1 << rls.THETA_F))
+        delay = rng.uniform(-0.2, 0.2)
+        state.theta[3] = int(delay * (1 << rls.THETA_F))
+        ri, rq = rng.randrange(-5000, 5000), rng.randrange(-5000, 5000)
+        di = rng.choice((-1, 1)) * rng.randrange(2000, 4000)
+        dq = rng.choice((-1, 1)) * rng.randrange(2000, 4000)
+        residual = rng.choice((-1, 1)) * rng.randrange(1300, 2100)
+        reference = ri if sub < 8 else rq
+        slope = di if sub < 8 else dq
+        exact = a * (reference + (delay + residual / 65536) * slope) / 4096
+        y = int(math.floor(exact * 2048 + 0.5))
+        moved = rls.update(state, y, ri, rq, di, dq, 6, residual)
+        assert abs(moved.error) <= 650
+        alone = rls.update(state, y, ri, rq, di, dq, 6, 0)
+        assert abs(alone.error) > 4 * 650
+
+
+def test_delay_operand_saturates():
+    state = rls.initial_state(0)
+    state.theta[3] = (1 << 31) - 1
+    top = rls.update(state, 0, 0, 0, 4096, 0, 6, (1 << 17) - 1)
+    clipped = rls.update(state, 0, 0, 0, 4096, 0, 6, 0)
+    assert top.error == clipped.error
+    state.theta[3] = -(1 << 31)
+    bottom = rls.update(state, 0, 0, 0, 4096, 0, 6, -(1 << 17))
+    clipped = rls.update(state, 0, 0, 0, 4096, 0, 6, 0)
+    assert bottom.error == clipped.error
+
+
+def test_row_reference_with_residual_finds_the_delay():
+    # At four samples a symbol and T = 0.4 every sample is 0.4 row from its
+    # row, 0.025 sample, which d takes up without the residual.
+    late = [rls.Channel(c.amplitude, c.phase, c.offset, c.delay + 0.4) for c in channels(3)]
+    chans, fixed, floating = run_both(late, 4000, 6, timing_phase=0.4, rows=64)
+    to_truth, to_float = worst(chans, fixed, floating, 0.4)
+    print("rows truth", ["%.2e" % v for v in to_truth], "float", ["%.2e" % v for v in to_float])
+    assert max(to_float) < 5e-5
+    assert to_truth[3] < 3e-3
+
+    chans, fixed, _ = run_both(late, 4000, 6, timing_phase=0.4, rows=64, drop_residual=True)
+    to_truth, _ = worst(chans, fixed, floating, 0.4)
+    assert to_truth[3] > 0.02
 
 
 # -----------------------------------------------------------------------------

@@ -71,6 +71,25 @@ def test_reference_matches_signal_at_symbol_centres():
         assert abs(rq / 4096.0 - sq) < 2e-3
 
 
+def test_residual_moves_the_row_to_the_signal_between_rows():
+    step = 0x2A00
+    timing_phase = 0x06666
+    waveform = system.Waveform.random(200, step, 4)
+    table = [capture.FieldEntry(enable=True, start=64, words=32, stride=1, sym_base=16, store=0)]
+    stores = system.store_for_fields(waveform, table, 400)
+    pulse_rows, deriv_rows = system.pulse_tables(step)
+    row_error = 0.0
+    for u in range(64):
+        t_fix = refgen.symbol_position(u, timing_phase, step)
+        ri, rq, di, dq = refgen.reference_at(t_fix, 16, stores[0], pulse_rows, deriv_rows)
+        residual = refgen.position_residual(t_fix, step) / 65536.0
+        si, sq = waveform.value(128 + u + timing_phase / 65536.0)
+        assert abs((ri + residual * di) / 4096.0 - si) < 2e-3
+        assert abs((rq + residual * dq) / 4096.0 - sq) < 2e-3
+        row_error = max(row_error, abs(ri / 4096.0 - si), abs(rq / 4096.0 - sq))
+    assert row_error > 2e-3
+
+
 # -----------------------------------------------------------------------------
 # Chain
 # -----------------------------------------------------------------------------
@@ -82,8 +101,7 @@ def test_chain_settles_on_the_channel(step, common, phase):
     timing, ideal = system.ideal_coefficients(chans)
     last = result.sets[-1]
     final_t = last.timing_phase / 65536.0
-    row_step = 65536.0 / (64 * step)
-    assert abs(final_t - timing) <= row_step / 2 + 0.01
+    assert abs(final_t - timing) <= 0.005
     for s in range(16):
         skew = last.coefs.delay[s] / 65536.0 - final_t
         assert abs(skew - (ideal[s][2] - timing)) < 0.015

@@ -1,6 +1,7 @@
 # =============================================================================
 # capture.py   Cycle model of the capture unit
 # =============================================================================
+import copy
 from dataclasses import dataclass, field
 from typing import Iterable, List, Optional, Sequence, Tuple
 
@@ -30,6 +31,10 @@ class FieldEntry:
     @property
     def stride_odd(self) -> int:
         return (self.stride & 0xFF) | 1
+
+    @property
+    def words_m1(self) -> int:
+        return (self.words - 1) & 0x7F
 
     def registers(self) -> Tuple[int, int, int, int]:
         start = (self.start & POS_MASK) | (int(self.last) << 30) | (int(self.enable) << 31)
@@ -116,6 +121,16 @@ class Fill:
     full_cycle: int = -1
 
 
+@dataclass(frozen=True)
+class Occurrence:
+    """Values of an entry as the occurrence tracker saw them at the compare."""
+    last: int = 0
+    words_m1: int = 0
+    stride: int = 1
+    store: int = 0
+    sym_addr: int = 0
+
+
 @dataclass
 class CaptureResult:
     fills: List[Fill]
@@ -175,7 +190,9 @@ class RingConsumer:
 class CaptureModel:
     """Register-transfer model of capture. Cycle i of step() is the cycle in
     which the raw tap presents beat i and the registered frame strobe of the
-    same beat is seen."""
+    same beat is seen. A field table write made to config.fields before
+    step(i) is in force from cycle i, and the trackers first compare beat
+    i - 1 with it."""
 
     def __init__(self, config: CaptureConfig):
         self.config = config
@@ -187,10 +204,13 @@ class CaptureModel:
         self.a = dict(valid=0, data=0, phase=0, pos=0, wrap=0, realign=0)
         self.boundary = 0
         self.armed = [0] * ENTRIES
-        self.next_pos = [0] * ENTRIES
+        self.first = [0] * ENTRIES
         self.count = [0] * ENTRIES
-        self.b = dict(hit=[0] * ENTRIES, valid=0, data=0, phase=0, pos=0, wrap=0)
-        self.sym_next = [0] * ENTRIES
+        self.start_pos = [0] * ENTRIES
+        self.distance = [0] * ENTRIES
+        self.sym = [0] * ENTRIES
+        self.b = dict(hit=[0] * ENTRIES, valid=0, data=0, phase=0, pos=0)
+        self.occurrence = [Occurrence() for _ in range(ENTRIES)]
         self.active = 0
         self.act_buf = 0
         self.act_entry = 0
@@ -230,40 +250,56 @@ class CaptureModel:
         n_a = dict(valid=int(bool(valid)), data=data, phase=phase & 3, pos=cur_pos, wrap=wrap, realign=realign)
         n_boundary = int(bool(valid) and cur_pos == 0)
 
-        # stage B: occurrence trackers
+        # stage B: occurrence trackers. Occurrence 0 is found by position,
+        # every later one by its distance in valid beats from the previous
+        # start, compared with SPACING as the table holds it in this cycle.
         a = self.a
-        hit = [int(a['valid'] and self.armed[i] and not a['realign'] and a['pos'] == self.next_pos[i])
-               for i in range(ENTRIES)]
-        n_armed = list(self.armed)
-        n_next = list(self.next_pos)
-        n_count = list(self.count)
+        hit = []
         for i in range(ENTRIES):
+            if self.first[i]:
+                due = a['pos'] == self.start_pos[i]
+            else:
+                due = self.distance[i] == (f[i].spacing & POS_MASK)
+            hit.append(int(bool(a['valid'] and self.armed[i] and not a['realign'] and due)))
+        n_armed = list(self.armed)
+        n_first = list(self.first)
+        n_count = list(self.count)
+        n_start_pos = list(self.start_pos)
+        n_distance = list(self.distance)
+        n_sym = list(self.sym)
+        n_occurrence = []
+        for i in range(ENTRIES):
+            e = f[i]
+            sym_next = self.sym[i] if self.first[i] else (self.sym[i] + e.sym_incr) & SYM_MASK
             if a['valid'] and a['wrap']:
-                n_armed[i] = int(f[i].enable)
-                n_next[i] = f[i].start & POS_MASK
-                n_count[i] = 0
+                n_armed[i] = int(e.enable)
             elif a['realign']:
                 n_armed[i] = 0
             elif hit[i]:
-                n_next[i] = (self.next_pos[i] + f[i].spacing) & POS_MASK
+                n_armed[i] = int(self.count[i] < ((e.repeat - 1) & 0xFFF))
+            if a['valid'] and a['wrap']:
+                n_first[i] = 1
+                n_count[i] = 0
+                n_start_pos[i] = e.start & POS_MASK
+                n_sym[i] = e.sym_base & SYM_MASK
+            elif hit[i]:
+                n_first[i] = 0
                 n_count[i] = (self.count[i] + 1) & 0xFFF
-                n_armed[i] = int(self.count[i] != ((f[i].repeat - 1) & 0xFFF))
-        n_b = dict(hit=hit, valid=a['valid'], data=a['data'], phase=a['phase'], pos=a['pos'], wrap=a['wrap'])
+                n_sym[i] = sym_next
+            if hit[i]:
+                n_distance[i] = 1
+            elif a['valid']:
+                n_distance[i] = (self.distance[i] + 1) & POS_MASK
+            n_occurrence.append(Occurrence(int(e.last), e.words_m1, e.stride_odd, e.store & 1, sym_next))
+        n_b = dict(hit=hit, valid=a['valid'], data=a['data'], phase=a['phase'], pos=a['pos'])
 
-        # stage C: symbol trackers
+        # stage C: start decision, on the entry as seen at the compare
         b = self.b
-        n_sym = list(self.sym_next)
-        for i in range(ENTRIES):
-            if b['valid'] and b['wrap']:
-                n_sym[i] = f[i].sym_base & SYM_MASK
-            elif b['hit'][i]:
-                n_sym[i] = (self.sym_next[i] + f[i].sym_incr) & SYM_MASK
-
-        # stage C: start decision
         free = [int(not (self.writing[k] or self.full[k] or self.draining[k])) for k in range(BUFFERS)]
         any_hit = any(b['hit'])
         sel = b['hit'].index(1) if any_hit else 0
-        avail = free[self.wr_ptr] and (f[sel].last or sum(free) >= 2)
+        occ = self.occurrence[sel]
+        avail = free[self.wr_ptr] and (occ.last or sum(free) >= 2)
         request = any_hit and cfg.cap_en and not est_in_reset
         start = int(bool(request and not self.active and avail))
         skipped = int(bool(request and not self.active and not avail))
@@ -280,7 +316,7 @@ class CaptureModel:
         if start:
             n_wen[self.wr_ptr] = 1
             n_waddr = 0
-            n_wdata = pack_word(b['data'], sel, f[sel].last, b['phase'], 0)
+            n_wdata = pack_word(b['data'], sel, occ.last, b['phase'], 0)
         elif take_cont:
             n_wen[self.act_buf] = 1
             n_waddr = self.index & 0x7F
@@ -303,19 +339,18 @@ class CaptureModel:
         n_finish = 0
         n_finish_buf = self.finish_buf
         if start:
-            e = f[sel]
             n_act_buf = self.wr_ptr
             n_act_entry = sel
-            n_act_last = int(e.last)
-            n_act_words_m1 = (e.words - 1) & 0x7F
-            n_act_stride = e.stride_odd
-            n_skip = e.stride_odd - 1
+            n_act_last = occ.last
+            n_act_words_m1 = occ.words_m1
+            n_act_stride = occ.stride
+            n_skip = occ.stride - 1
             n_index = 1
             n_active = int(n_act_words_m1 != 0)
             n_finish = int(n_act_words_m1 == 0)
             n_finish_buf = self.wr_ptr
-            n_desc[self.wr_ptr] = Descriptor(sel, bool(e.last), n_act_words_m1, e.stride_odd,
-                                             b['pos'], self.sym_next[sel], e.store & 1).pack()
+            n_desc[self.wr_ptr] = Descriptor(sel, bool(occ.last), occ.words_m1, occ.stride,
+                                             b['pos'], occ.sym_addr, occ.store).pack()
             n_writing[self.wr_ptr] = 1
             n_wr_ptr = (self.wr_ptr + 1) % BUFFERS
             events['start'] = (self.wr_ptr, sel)
@@ -366,10 +401,13 @@ class CaptureModel:
         self.a = n_a
         self.boundary = n_boundary
         self.armed = n_armed
-        self.next_pos = n_next
+        self.first = n_first
         self.count = n_count
+        self.start_pos = n_start_pos
+        self.distance = n_distance
+        self.sym = n_sym
+        self.occurrence = n_occurrence
         self.b = n_b
-        self.sym_next = n_sym
         self.active = n_active
         self.act_buf = n_act_buf
         self.act_entry = n_act_entry
@@ -412,12 +450,18 @@ def beat_phases(valids: Iterable[int]) -> List[int]:
 def run_capture(beats: Sequence[Tuple[int, int, int]], config: CaptureConfig,
                 hold: Optional[int] = None, tail: int = 64,
                 est_in_reset: Optional[Sequence[int]] = None,
-                overrun_clear: Optional[Sequence[int]] = None) -> CaptureResult:
+                overrun_clear: Optional[Sequence[int]] = None,
+                table_writes: Sequence[Tuple[int, int, FieldEntry]] = ()) -> CaptureResult:
     """beats: (data, valid, strobe) for every clk_smp cycle at the ports.
     hold: cycles a RingConsumer keeps each full buffer (None: never released).
+    table_writes: (cycle, entry, new entry), each in force from its cycle;
+    config itself is left unchanged.
     Returns every fill in the order the buffers were started, with its words
     and descriptor, plus the write trace and counters."""
-    model = CaptureModel(config)
+    writes_at = {}
+    for cycle, index, entry in table_writes:
+        writes_at.setdefault(cycle, []).append((index, entry))
+    model = CaptureModel(copy.deepcopy(config) if writes_at else config)
     consumer = RingConsumer(hold)
     phases = beat_phases([b[1] for b in beats])
     total = len(beats) + tail
@@ -438,6 +482,8 @@ def run_capture(beats: Sequence[Tuple[int, int, int]], config: CaptureConfig,
             data, valid, strobe, phase = 0, 0, 0, 0
         eir = est_in_reset[c] if est_in_reset is not None and c < len(est_in_reset) else 0
         clr = overrun_clear[c] if overrun_clear is not None and c < len(overrun_clear) else 0
+        for index, entry in writes_at.get(c, ()):
+            model.config.fields[index] = entry
         out = model.step(valid, data, phase, strobe, release, eir, clr)
         if eir:
             open_fill = {}

@@ -8,6 +8,9 @@ from .capture import Descriptor, unpack_word
 
 T_MASK = (1 << 44) - 1
 ROUND_PHASE = 1 << 25
+ROW_MASK = (1 << 26) - 1
+RESIDUAL_MAX = (1 << 17) - 1
+RESIDUAL_MIN = -(1 << 17)
 REF_MAX = (1 << 15) - 1
 REF_MIN = -(1 << 15)
 TAPS = 16
@@ -24,9 +27,10 @@ class Update:
     di: int
     dq: int
     last: bool
+    residual: int = 0
 
-    def as_tuple(self) -> Tuple[int, int, int, int, int, int, int]:
-        return (self.sub, self.y, self.ri, self.rq, self.di, self.dq, int(self.last))
+    def as_tuple(self) -> Tuple[int, int, int, int, int, int, int, int]:
+        return (self.sub, self.y, self.ri, self.rq, self.di, self.dq, int(self.last), self.residual)
 
 
 # -----------------------------------------------------------------------------
@@ -69,6 +73,27 @@ def split_position(t_fix: int) -> Tuple[int, int]:
     return t_round >> 32, (t_round >> 26) & 63
 
 
+def reciprocal_step(sym_step: int) -> Tuple[int, int]:
+    """(h, rec): h is the leading one of SYM_STEP and rec = floor((2^32 - 1) / m)
+    with m = SYM_STEP normalised to [2^15, 2^16). Formed once a buffer."""
+    step = sym_step & 0xFFFF
+    if step == 0:
+        return 0, 0
+    lead = step.bit_length() - 1
+    return lead, ((1 << 32) - 1) // (step << (15 - lead))
+
+
+def position_residual(t_fix: int, sym_step: int) -> int:
+    """Sample time from the table row to the exact position, signed Q1.16
+    samples, about (t_fix - row position) / SYM_STEP."""
+    if sym_step & 0xFFFF == 0:
+        return 0
+    lead, rec = reciprocal_step(sym_step)
+    delta = (((t_fix + ROUND_PHASE) & T_MASK) & ROW_MASK) - ROUND_PHASE
+    residual = (delta * rec + (1 << (16 + lead))) >> (17 + lead)
+    return max(RESIDUAL_MIN, min(RESIDUAL_MAX, residual))
+
+
 def symbol_window(store: Sequence[int], base: int) -> List[int]:
     symbols = []
     for j in range(TAPS):
@@ -80,6 +105,7 @@ def symbol_window(store: Sequence[int], base: int) -> List[int]:
 
 def reference_at(t_fix: int, sym_addr: int, store: Sequence[int],
                  pulse: Sequence[int], deriv: Sequence[int]) -> Tuple[int, int, int, int]:
+    """r_I, r_Q, r_I', r_Q' of the row nearest to t_fix."""
     integer, row = split_position(t_fix)
     base = (integer - 7 + sym_addr) & 0xFFF
     symbols = symbol_window(store, base)
@@ -100,6 +126,7 @@ def buffer_updates(words: Sequence[int], descriptor: Descriptor,
                    timing_phase: int, sym_step: int) -> List[Update]:
     """Update records of one buffer in issue order. Per word: I sample 2n,
     Q sample 2n, I sample 2n+1, Q sample 2n+1 (positions 0, 2, 1, 3).
+    The I and Q records of a sample time carry its residual.
     pulse and deriv are 64 rows as 256-bit integers; stores are two lists of
     256 32-bit words; timing_phase is the 18-bit Q2.16 value latched at the
     start of the buffer."""
@@ -114,10 +141,11 @@ def buffer_updates(words: Sequence[int], descriptor: Descriptor,
             u = 2 * n * stride + j
             t_fix = symbol_position(u, timing_phase, sym_step)
             ri, rq, di, dq = reference_at(t_fix, descriptor.sym_addr, store, pulse, deriv)
+            residual = position_residual(t_fix, sym_step)
             for position in (j, j + 2):
                 final = descriptor.last and n == count - 1 and position == 3
                 updates.append(Update(substream(position, phase), samples[position],
-                                      ri, rq, di, dq, final))
+                                      ri, rq, di, dq, final, residual))
     return updates
 
 

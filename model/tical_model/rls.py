@@ -4,14 +4,17 @@
 """Exponentially weighted RLS over four terms per sub-stream.
 
 The regressor of one update is x = [r_I, r_Q, 1, r'] with r' = a*d_I + b*d_Q,
-and the estimate is theta = [a, b, c, d]. The covariance is stored as
-Pn = 2^k * P / lambda with lambda = 1/(1 + 2^-k), so the recursion reads
+and the estimate is theta = [a, b, c, d]. The reference is taken at the
+nearest table row, and the update carries the residual e_res from the row to
+the exact position, so the error uses d + e_res in place of d. The covariance
+is stored as Pn = 2^k * P / lambda with lambda = 1/(1 + 2^-k), so the
+recursion reads
 
     pi    = Pn x
     w     = 2^k + x' Pn x              (w = 2^k (1 + x' P x / lambda))
     inv   = 2^k / w
     g     = pi * inv
-    e     = y - theta' x
+    e     = y - a r_I - b r_Q - c - (d + e_res) r'
     theta = theta + g e 2^-k
     Pn    = (Pn - g pi' 2^-k) (1 + 2^-k)
 
@@ -23,7 +26,9 @@ Number formats (signed two's complement, F = fraction bits):
 
     y                12 bit   F11  (ADC sample as a fraction of full scale)
     r_I r_Q d_I d_Q  16 bit   F12  (Q3.12)
+    e_res            18 bit   F16  (Q1.16 samples)
     theta stored     32 bit   F28  (Q4.28), operand theta >>> 8 (F20)
+    d + e_res        24 bit   F20  sat24((d >>> 8) + (e_res << 4))
     Pn stored        32 bit   F22  (Q10.22), operand Pn >>> 8 (F14)
     r'               24 bit   F12
     w, v, pi, g      24 bit   F13
@@ -169,9 +174,9 @@ def initial_states(p0: int = P0_DEFAULT) -> List[SubState]:
 # One update
 # -----------------------------------------------------------------------------
 def update(state: SubState, y: int, ri: int, rq: int, di: int, dq: int,
-           forget_shift: int) -> SubState:
+           forget_shift: int, residual: int = 0) -> SubState:
     """Returns the state after one update. Inputs are the raw integers of the
-    update record (y 12-bit, references Q3.12)."""
+    update record (y 12-bit, references Q3.12, residual Q1.16)."""
     k = forget_shift & 15
     theta_op = [t >> 8 for t in state.theta]
     cov_op = [p >> 8 for p in state.cov]
@@ -194,8 +199,9 @@ def update(state: SubState, y: int, ri: int, rq: int, di: int, dq: int,
     pi = [operand(acc48((w[i] << 13) + cov_op[cov_index(i, 3)] * r_d), 13) for i in range(TERMS)]
 
     # Prediction error
+    d_op = sat(theta_op[3] + (residual << 4), 24)
     y_minus_c = (y << 21) - (state.theta[2] << 4)
-    e_acc = acc48(y_minus_c - theta_op[0] * ri - theta_op[1] * rq - theta_op[3] * r_d)
+    e_acc = acc48(y_minus_c - theta_op[0] * ri - theta_op[1] * rq - d_op * r_d)
     e = operand(e_acc, 11)
 
     # Gain vector
@@ -226,8 +232,9 @@ def adjust_delay(states: List[SubState], adj_value: int) -> None:
 def run(records: Iterable[Sequence[int]], forget_shift: int = FORGET_SHIFT_DEFAULT,
         p0: int = P0_DEFAULT, states: Optional[List[SubState]] = None
         ) -> List[Tuple[int, SubState]]:
-    """Applies update records (sub, y, ri, rq, di, dq, last) in order and
-    returns [(sub, state of that sub-stream after the update), ...].
+    """Applies update records (sub, y, ri, rq, di, dq, last, residual) in
+    order and returns [(sub, state of that sub-stream after the update), ...].
+    A record without the residual field has a residual of 0.
     states, when given, is updated in place; otherwise the run starts from
     the cleared states for p0."""
     if states is None:
@@ -235,7 +242,8 @@ def run(records: Iterable[Sequence[int]], forget_shift: int = FORGET_SHIFT_DEFAU
     trace = []
     for record in records:
         sub, y, ri, rq, di, dq = (int(v) for v in record[:6])
-        states[sub] = update(states[sub], y, ri, rq, di, dq, forget_shift)
+        residual = int(record[7]) if len(record) > 7 else 0
+        states[sub] = update(states[sub], y, ri, rq, di, dq, forget_shift, residual)
         trace.append((sub, states[sub].copy()))
     return trace
 
@@ -260,7 +268,7 @@ def float_initial(sub: int, p0: float) -> FloatState:
 
 
 def float_update(state: FloatState, y: float, ri: float, rq: float, di: float, dq: float,
-                 forget_shift: int) -> FloatState:
+                 forget_shift: int, residual: float = 0.0) -> FloatState:
     scale = 2.0 ** forget_shift
     a, b = state.theta[0], state.theta[1]
     x = [ri, rq, 1.0, a * di + b * dq]
@@ -268,7 +276,7 @@ def float_update(state: FloatState, y: float, ri: float, rq: float, di: float, d
     pi = [sum(p[i][j] * x[j] for j in range(TERMS)) for i in range(TERMS)]
     inv = scale / (scale + sum(x[i] * pi[i] for i in range(TERMS)))
     g = [v * inv for v in pi]
-    e = y - sum(state.theta[i] * x[i] for i in range(TERMS))
+    e = y - sum(state.theta[i] * x[i] for i in range(TERMS)) - residual * x[3]
     theta = [state.theta[i] + g[i] * e / scale for i in range(TERMS)]
     grow = 1.0 + 1.0 / scale
     cov = [[(p[i][j] - g[i] * pi[j] / scale) * grow for j in range(TERMS)] for i in range(TERMS)]
@@ -340,16 +348,25 @@ def quantise_ref(v: float) -> int:
 
 
 def synthetic_records(channels: Sequence[Channel], reference: Reference, samples: int,
-                      timing_phase: float, noise: float, seed: int,
-                      start: int = 0) -> List[Tuple[int, int, int, int, int, int, int]]:
+                      timing_phase: float, noise: float, seed: int, start: int = 0,
+                      rows: int = 0) -> List[Tuple[int, int, int, int, int, int, int, int]]:
     """Update records in ref_gen order (I 2n, Q 2n, I 2n+1, Q 2n+1) for
     samples start..start+samples-1. The reference is evaluated at u + T and
-    the converters sample the signal at u + delay. noise is the rms in ADC LSB."""
+    the converters sample the signal at u + delay. noise is the rms in ADC LSB.
+    With rows > 0 the reference is taken at the nearest of rows positions a
+    symbol, and the record carries the residual to u + T in Q1.16 samples."""
     rng = random.Random(seed)
     records = []
     for u in range(start, start + samples):
-        ri, rq = reference.value(u + timing_phase)
-        di, dq = reference.slope(u + timing_phase)
+        position = u + timing_phase
+        residual = 0
+        if rows:
+            row_position = math.floor(position * reference.sym_step * rows + 0.5) \
+                / rows / reference.sym_step
+            residual = int(math.floor((position - row_position) * 65536 + 0.5))
+            position = row_position
+        ri, rq = reference.value(position)
+        di, dq = reference.slope(position)
         refs = (quantise_ref(ri), quantise_ref(rq), quantise_ref(di), quantise_ref(dq))
         for sub in (u % 8, 8 + u % 8):
             channel = channels[sub]
@@ -361,5 +378,5 @@ def synthetic_records(channels: Sequence[Channel], reference: Reference, samples
                 level = si * s + sq * c
             value = 2048.0 * (channel.amplitude * level + channel.offset) + rng.gauss(0.0, noise)
             y = max(-2048, min(2047, int(math.floor(value + 0.5))))
-            records.append((sub, y) + refs + (0,))
+            records.append((sub, y) + refs + (0, residual))
     return records

@@ -13,6 +13,7 @@ module coef_post_tb
   always #0.625 clk = ~clk;
 
   logic                         smp_in_reset = 1'b0;
+  logic                         clear = 1'b0;
   logic                         last_done = 1'b0;
   logic                         par_hold;
   logic                         par_req;

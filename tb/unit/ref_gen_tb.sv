@@ -10,7 +10,7 @@ module ref_gen_tb;
   localparam int FILL_LINES  = 129;
   localparam int MAX_FILLS   = 32;
   localparam int MAX_RECORDS = 16384;
-  localparam int RECORD_W    = 84;
+  localparam int RECORD_W    = 104;
   localparam int NEVER       = 32'hFFFFFFFF;
   localparam int TIMEOUT     = 400000;
   localparam int START_LIMIT = 33;
@@ -81,6 +81,7 @@ module ref_gen_tb;
   logic signed [REF_W-1:0]       upd_rq;
   logic signed [REF_W-1:0]       upd_di;
   logic signed [REF_W-1:0]       upd_dq;
+  logic signed [17:0]            upd_residual;
   logic                          upd_last;
 
   ref_gen u_dut (
@@ -234,7 +235,7 @@ module ref_gen_tb;
   logic reset_done;
 
   function automatic logic [RECORD_W-1:0] record_seen();
-    return {3'd0, upd_sub, upd_y, upd_ri, upd_rq, upd_di, upd_dq, upd_last};
+    return {2'd0, upd_residual, 3'd0, upd_sub, upd_y, upd_ri, upd_rq, upd_di, upd_dq, upd_last};
   endfunction
 
   always @(posedge clk_est) begin

@@ -31,6 +31,7 @@ module rls_est_tb
   logic [15:0]        upd_rq = '0;
   logic [15:0]        upd_di = '0;
   logic [15:0]        upd_dq = '0;
+  logic [17:0]        upd_residual = '0;
   logic               upd_last = 1'b0;
   logic               rd_req = 1'b0;
   logic [7:0]         rd_addr = '0;
@@ -93,7 +94,7 @@ module rls_est_tb
   // ---------------------------------------------------------------------------
   // Vectors
   // ---------------------------------------------------------------------------
-  logic [19:0] records [7*MAX_RECORDS];
+  logic [19:0] records [8*MAX_RECORDS];
   logic [19:0] settings [3];
   logic [63:0] expected [256+64];  // 256 state words, then a, b, c, d per sub-stream
   string       folder;
@@ -195,14 +196,15 @@ module rls_est_tb
         upd_valid = 1'b0;
         @(negedge clk);
       end
-      upd_valid = 1'b1;
-      upd_sub   = records[7*n][3:0];
-      upd_y     = records[7*n+1][11:0];
-      upd_ri    = records[7*n+2][15:0];
-      upd_rq    = records[7*n+3][15:0];
-      upd_di    = records[7*n+4][15:0];
-      upd_dq    = records[7*n+5][15:0];
-      upd_last  = records[7*n+6][0];
+      upd_valid    = 1'b1;
+      upd_sub      = records[8*n][3:0];
+      upd_y        = records[8*n+1][11:0];
+      upd_ri       = records[8*n+2][15:0];
+      upd_rq       = records[8*n+3][15:0];
+      upd_di       = records[8*n+4][15:0];
+      upd_dq       = records[8*n+5][15:0];
+      upd_last     = records[8*n+6][0];
+      upd_residual = records[8*n+7][17:0];
       do @(posedge clk); while (!upd_ready && !stop_feed);
     end
     @(negedge clk);

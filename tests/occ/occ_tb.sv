@@ -206,6 +206,7 @@ module occ_tb;
 
   // The tester keeps scan_en high and scan_clk low from 1 ns before until
   // STEADY_PS after each test_mode change, and holds test_mode STEADY_PS.
+  // scan_clk first rises more than 10 ns after scan_en falls.
   task automatic session(input int i);
     // Test exit
     #(random_ps(1000, 1000 + 4 * PERIOD_PS));
@@ -233,7 +234,7 @@ module occ_tb;
     scan_en = 1'b0;
     close_window();
     open_window(CAPTURE);
-    #(random_ps(5000, 8000));
+    #(random_ps(11000, 14000));
     scan_pulses(1);
     #(random_ps(1000, 3000));
     scan_en = 1'b1;
@@ -286,9 +287,9 @@ module occ_tb;
       scan_en = 1'b0;
       window  = window + 1;
       if (TEST_MUX) begin
-        #(8000);
+        #(11000);
         scan_pulses(CAPTURE_SCANS);
-        #(30 * PERIOD_PS - 8000 - CAPTURE_SCANS * SCAN_PERIOD_PS);
+        #(30 * PERIOD_PS - 11000 - CAPTURE_SCANS * SCAN_PERIOD_PS);
       end else begin
         #(30 * PERIOD_PS);
       end

@@ -4,11 +4,13 @@
 # =============================================================================
 """Writes tests/cases/rls/<case>/ for tb/unit/rls_est_tb.sv:
 
-  records.hex   one update a line: sub y ri rq di dq last (hex, two's complement)
+  records.hex   one update a line: sub y ri rq di dq last residual (hex, two's
+                complement, residual 18 bits)
   settings.hex  forget_shift, adjustment (Q3.16), record count
   expect.hex    u_par words 0..127, u_cov words 0..127 after the records,
                 then a, b, c, d of sub-streams 0..15 after the adjustment
 """
+import math
 import random
 import sys
 from pathlib import Path
@@ -25,18 +27,19 @@ def hex_of(value, width):
     return format(value & ((1 << width) - 1), "0%dx" % ((width + 3) // 4))
 
 
-def synthetic(seed, samples, delay):
+def synthetic(seed, samples, delay, timing_phase=0.0, sym_step=0.25):
+    """References at the nearest of 64 rows a symbol, with their residuals."""
     rng = random.Random(seed)
     chans = [rls.Channel(0.45 * (1 + 0.03 * rng.uniform(-1, 1)), 0.3 + 0.1 * rng.uniform(-1, 1),
                          0.004 * rng.uniform(-1, 1), delay + 0.1 * rng.uniform(-1, 1))
              for _ in range(16)]
-    reference = rls.Reference(samples // 4 + 40, seed)
-    return rls.synthetic_records(chans, reference, samples, 0.0, 1.0, seed + 1)
+    reference = rls.Reference(int(samples * sym_step) + 40, seed, sym_step)
+    return rls.synthetic_records(chans, reference, samples, timing_phase, 1.0, seed + 1, rows=64)
 
 
 def repeats(seed, count):
     """Records that revisit a sub-stream within the latency."""
-    base = synthetic(seed, count, 0.0)
+    base = synthetic(seed, count, 0.0, -0.37, 0.27)
     rng = random.Random(seed)
     records = []
     for record in base:
@@ -52,21 +55,42 @@ def extremes(seed, count):
     for _ in range(count):
         refs = [rng.choice((rng.randrange(-32768, 32768), -32768, 32767, 0)) for _ in range(4)]
         y = rng.choice((rng.randrange(-2048, 2048), -2048, 2047))
-        records.append((rng.randrange(16), y) + tuple(refs) + (0,))
+        residual = rng.choice((rng.randrange(-(1 << 17), 1 << 17), -(1 << 17), (1 << 17) - 1, 0))
+        records.append((rng.randrange(16), y) + tuple(refs) + (0, residual))
+    return records
+
+
+def delay_limits(seed, count):
+    """A small reference moved by 10 samples along its derivative, which
+    takes d to its limit of 8 samples and d + e_res into saturation."""
+    rng = random.Random(seed)
+    reference = rls.Reference(count // 8 + 40, seed)
+    records = []
+    for u in range(count // 2):
+        ri, rq = (0.08 * v for v in reference.value(u))
+        di, dq = (0.08 * v for v in reference.slope(u))
+        refs = tuple(rls.quantise_ref(v) for v in (ri, rq, di, dq))
+        residual = rng.randrange(-(1 << 17), 1 << 17)
+        for sub in (u % 8, 8 + u % 8):
+            shift = 10.0 if sub % 2 else -10.0
+            level = (ri + shift * di) if sub < 8 else (rq + shift * dq)
+            y = max(-2048, min(2047, int(math.floor(2048.0 * level + 0.5))))
+            records.append((sub, y) + refs + (0, residual))
     return records
 
 
 CASES = {
-    "synthetic": (lambda: synthetic(3, 600, 0.2), 6, 0x0A3D),
-    "repeats":   (lambda: repeats(5, 400), 3, -0x1234),
-    "extremes":  (lambda: extremes(7, 600), 11, 0x3FFFF),
+    "synthetic":    (lambda: synthetic(3, 600, 0.2, 0.23, 0.3), 6, 0x0A3D),
+    "repeats":      (lambda: repeats(5, 400), 3, -0x1234),
+    "extremes":     (lambda: extremes(7, 600), 11, 0x3FFFF),
+    "delay_limits": (lambda: delay_limits(9, 3200), 2, 0x01000),
 }
 
 
 def write_case(name, make, forget_shift, adjust):
     records = list(make())
     last = len(records) - 1
-    records[last] = tuple(records[last][:6]) + (1,)
+    records[last] = tuple(records[last][:6]) + (1, records[last][7])
     trace = rls.run(records, forget_shift)
     states = rls.initial_states()
     for sub, state in trace:
@@ -76,9 +100,10 @@ def write_case(name, make, forget_shift, adjust):
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "records.hex", "w") as out:
         out.write(HEADER)
-        for sub, y, ri, rq, di, dq, flag in records:
-            out.write("%x %s %s %s %s %s %x\n" % (sub, hex_of(y, 12), hex_of(ri, 16), hex_of(rq, 16),
-                                                 hex_of(di, 16), hex_of(dq, 16), flag))
+        for sub, y, ri, rq, di, dq, flag, residual in records:
+            out.write("%x %s %s %s %s %s %x %s\n" % (sub, hex_of(y, 12), hex_of(ri, 16), hex_of(rq, 16),
+                                                    hex_of(di, 16), hex_of(dq, 16), flag,
+                                                    hex_of(residual, 18)))
     with open(folder / "settings.hex", "w") as out:
         out.write(HEADER)
         out.write("%x %s %x\n" % (forget_shift, hex_of(adjust, 19), len(records)))

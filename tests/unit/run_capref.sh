@@ -7,7 +7,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/capref/unit}
 capture_cases="basic gaps_strobe overrun est_reset disabled random1 random2 random3"
-ref_cases="basic paced hold random reset"
+ref_cases="basic paced hold random reset between_rows slow still"
 
 mkdir -p "$build"
 cd "$root"
