@@ -148,7 +148,7 @@ the 350 ps limit, 20.2 ps short of the 30 ps margin (320 ps) that the
 trees keep; where it went on this layout was not analysed.
 
 Release Run
-~~~~~~~~~~
+~~~~~~~~~~~
 
 ``signoff run signoff/astilbe_tical.toml --release -j 12`` started on the
 same database at 08:23:23, alone, with its own output folder

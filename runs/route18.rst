@@ -1,0 +1,58 @@
+route18: Trial Layout of the Mended RTL
+---------------------------------------
+
+route18 takes the RTL that mends the faults of release 1.2 through
+synthesis, placement, the clock tree and global routing, at 8 threads on a
+copy of the working tree, to judge area and timing before a release build.
+It ran twice. The first RTL corrected r_I and r_Q inside the reference
+generator with two 21 x 18 carry-save multipliers. The second RTL, that of
+commit 0ec08e5, passes the position residual to the estimator, which adds
+it to d in its error term, so the correction uses a MAC that already
+exists. The second RTL also drops the capture tracker's copy of START.
+
+The first RTL failed the floorplan check:
+
+.. code-block:: text
+
+   FAIL  utilisation  54.4% at the floorplan (cells 13676 um2, macros 5500 um2,
+                      core 35269 um2), target 52 +- 1
+
+The die outline is at its limit of 36,934 µm², so the area had to come out
+of the RTL. The second RTL passes at the edge of the tolerance, with
+13,192.6 µm² of cells (52.9988%). Any further growth of the synthesised
+netlist must be paid for elsewhere.
+
+==============================  ===========  ===========  ===============
+Figure                          d66edd9      first RTL    commit 0ec08e5
+==============================  ===========  ===========  ===============
+Synthesised cells               96,448       103,117      99,923
+Synthesis area with macros      17,811 µm²   18,677 µm²   18,207 µm²
+Utilisation at the floorplan    51.9%        54.4%        52.9988%
+Placed instances                n/a          n/a          103,573
+==============================  ===========  ===========  ===============
+
+The d66edd9 column is a synthesis of the release RTL on this machine; its
+utilisation is route17's. Only the second RTL went past the floorplan.
+
+Placement with ideal clocks gave -58.8 ps of setup, on
+``u_farrow3.u_step1.result[14]``, a sample-path path that the RTL changes do
+not touch and that the tree step repairs. The new logic has room: the worst
+clk_est endpoint is ``u_rls_est.g_lane[0].u_lane.y_minus_c_q[35]`` at
++104.2 ps, and the capture tracker's start path +21.8 ps. The worst
+clk_cfg to clk_smp path, with the 55 ps setup uncertainty that now carries
+the 25 ps pin skew, had +71.0 ps. ``signoff run --early`` on the placed
+database gave SIGNOFF PARTIAL with placement, exceptions, constrained and sdc
+passed (79,144 timed endpoints, 17,806 excepted).
+
+The tree step inserted 10,762 hold buffers in 22 min, against 8,454 in
+route9. The first endpoints that it repaired include the capture tracker's
+registered table fields (``hit_stride``) and macro write data, and the
+33 ps hold uncertainty between clk_smp and clk_cfg adds to every path
+between the two domains. Global routing gave no overflow, 828,966 µm of
+wire (route17: 805,500 µm) and, after the flow's repair, +1.34 ps of
+setup (``u_farrow2.u_step0.result[15]``) and +17.6 ps of hold against its
+20 ps margin, in the flow's timer with parasitics from the global routes.
+
+Detailed routing of this database was started for its time and violation
+counts. The release build of commit 0ec08e5 with the ECO, the sign-off in
+every mode and the project checks were not run in this trial.
