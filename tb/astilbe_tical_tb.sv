@@ -2551,16 +2551,17 @@ module astilbe_tical_tb;
   // ===========================================================================
   // REPEAT lowered during capture
   // ===========================================================================
-  // Entry 2 is written for six occurrences, 500 beats apart from position 100,
+  // Entry 2 is written for six occurrences, 850 beats apart from position 100,
   // and lowered to two after its fourth has ended. It must take one more, at
-  // 2100, none at 2600, and two in the next superframe. The second run holds
+  // 3500, none at 4350, and two in the next superframe. The second run holds
   // those occurrences in entries 2 and 3 from the start, and entry 3 is
-  // disabled before the third superframe. Neither entry has LAST, so no set is
-  // formed and the estimator runs during capture.
+  // disabled after its last one. Neither entry has LAST, so no set is formed,
+  // and the estimator runs during capture. Each buffer is released before the
+  // next occurrence, so none is skipped.
   localparam int REPEAT_UPDATES = 112;
 
-  task automatic repeat_run(input string what, input logic [31:0] entries [8], input logic [15:0] address,
-                            input logic [31:0] data, output param_words_t params);
+  task automatic repeat_run(input string what, input logic [31:0] entries [8], input int position,
+                            input logic [15:0] address, input logic [31:0] data, output param_words_t params);
     logic [31:0] low;
     logic [31:0] high;
     logic [31:0] base;
@@ -2580,7 +2581,7 @@ module astilbe_tical_tb;
     fork
       stream_frames(3);
       begin
-        wait (frame_count == 2 && frame_position >= 1800);
+        wait (frame_count == 2 && frame_position >= position);
         write_reg(address, data);
       end
     join
@@ -2603,24 +2604,24 @@ module astilbe_tical_tb;
   endtask
 
   task automatic test_repeat_lowered();
-    logic [31:0] lowered [8] = '{32'h8000_0064, 32'h0005_0703, 32'd500, 32'h0064_000A, 0, 0, 0, 0};
-    logic [31:0] direct [8] = '{32'h8000_0064, 32'h0001_0703, 32'd500, 32'h0064_000A,
-                                32'h8000_044C, 32'h0002_0703, 32'd500, 32'h0064_00D2};
+    logic [31:0] lowered [8] = '{32'h8000_0064, 32'h0005_0703, 32'd850, 32'h0064_000A, 0, 0, 0, 0};
+    logic [31:0] direct [8] = '{32'h8000_0064, 32'h0001_0703, 32'd850, 32'h0064_000A,
+                                32'h8000_0708, 32'h0002_0703, 32'd850, 32'h0064_00D2};
     param_words_t observed;
     param_words_t expected;
 
     reset_smp_est();
     load_random_reference();
-    frame_beats = 2800;
+    frame_beats = 4500;
     frame_repeat = 1'b1;
     for (int p = 0; p < frame_beats; p++) frame_signal[p] = random_beat();
 
-    // 100, 600, 1100, 1600, 2100 (sym_addr 10 to 410), then 100 and 600
-    repeat_run("REPEAT lowered to 2 at 1800", lowered, REG_FIELD_SHAPE + 16'h20, 32'h0001_0703, observed);
-    repeat_run("occurrences written directly", direct, REG_FIELD_START + 16'h30, 32'h0000_044C, expected);
+    // 100, 950, 1800, 2650, 3500 (sym_addr 10 to 410), then 100 and 950
+    repeat_run("REPEAT lowered to 2 at 3000", lowered, 3000, REG_FIELD_SHAPE + 16'h20, 32'h0001_0703, observed);
+    repeat_run("occurrences written directly", direct, 4000, REG_FIELD_START + 16'h30, 32'h0000_0708, expected);
     for (int w = 0; w < REWRITE_PARAMS; w++) begin
       check(observed[w] === expected[w],
-            $sformatf("REPEAT lowered: parameter word %0d %h, %h with occurrences at 100 to 2100 and 100, 600",
+            $sformatf("REPEAT lowered: parameter word %0d %h, %h with occurrences at 100 to 3500 and 100, 950",
                       8 * (w / 3) + w % 3, observed[w], expected[w]));
     end
 
