@@ -37,7 +37,7 @@ route14    dc7e986   detailed route   n/a       n/a        n/a        0         
 route15    dc7e986   ECO route        n/a       n/a        n/a        0         0      stopped for time, base layout
 route16    dc7e986   sign-off         n/a       n/a        n/a        0         0      ECO trials; record fails only
 route17    dc7e986   sign-off         +9.2      0          +5.6       0         0      106,298 placed cells, PASS
-route18    0ec08e5   global route     +1.3      0          +17.6      0         n/a    103,573 placed instances, 53.0%
+route18    0ec08e5   detailed route   +1.3      0          +17.6      0         0      103,573 placed instances, 53.0%
 =========  ========  ===============  ========  =========  =========  ========  =====  ===========================
 
 Runs marked tree ran on the working tree while the units were being
@@ -60,8 +60,8 @@ the whole ECO and sign-off with a wider first hold margin that is not kept;
 its sign-off failed only ``record``, whose figures are route13's. route17 is
 the release build of commit d66edd9, one ``make signoff SIGNOFF_FLAGS=--record``
 from a clean clone, alone. route18 is a trial of commit 0ec08e5's RTL up
-to global routing at 8 threads on a copy of the tree, with the flow's own
-figures. route4 to route6 start
+to detailed routing at 8 threads on a copy of the tree; its slack figures
+are the flow's own after global routing. route4 to route6 start
 from the route3 placement and differ from it in
 their clock hooks, the repair after global routing and the ECO. The flow
 settings of each run are those of the commit named in its record.

@@ -2,7 +2,7 @@ route18: Trial Layout of the Mended RTL
 ---------------------------------------
 
 route18 takes the RTL that mends the faults of release 1.2 through
-synthesis, placement, the clock tree and global routing, at 8 threads on a
+synthesis, placement, the clock tree and routing, at 8 threads on a
 copy of the working tree, to judge area and timing before a release build.
 It ran twice. The first RTL corrected r_I and r_Q inside the reference
 generator with two 21 x 18 carry-save multipliers. The second RTL, that of
@@ -53,6 +53,10 @@ wire (route17: 805,500 µm) and, after the flow's repair, +1.34 ps of
 setup (``u_farrow2.u_step0.result[15]``) and +17.6 ps of hold against its
 20 ps margin, in the flow's timer with parasitics from the global routes.
 
-Detailed routing of this database was started for its time and violation
-counts. The release build of commit 0ec08e5 with the ECO, the sign-off in
-every mode and the project checks were not run in this trial.
+Detailed routing of that database at 8 threads ended with no violation in
+117.6 min (7,053 s, peak 35 GB), with a CI run on the same machine for the
+first 45 min of it. The violation counts after each iteration were 31,320,
+4,144, 2,710, 74, 6, 6 and 0 (route17 at 12 threads: 29,224 to 0 in
+88 min), for 650,240 µm of wire and 1,132,028 vias. The release build of
+commit 0ec08e5 with the ECO, the sign-off in every mode and the project
+checks were not run in this trial.

@@ -33,9 +33,10 @@ at a CLEAR, a field table write between two occurrences applies to the next
 one, the clk_cfg slave sees the clk_smp reset only through a timed flag of
 the coefficient bank, and the constraints allow 25 ps of pin skew between
 clk_smp and clk_cfg in both directions. The RTL of that commit has been
-laid out up to global routing only (run `route18`, `runs/route18.rst`):
-52.9988% utilisation at the floorplan, early sign-off passed, no overflow,
-+1.3 ps of setup and +17.6 ps of hold in the flow's timer. **It is not yet
+laid out up to detailed routing only (run `route18`, `runs/route18.rst`):
+52.9988% utilisation at the floorplan, early sign-off passed, no overflow
+at global routing with +1.3 ps of setup and +17.6 ps of hold in the flow's
+timer, and a detailed route without violations. **It is not yet
 signed off**: the release build with the ECO, the whole sign-off in every
 mode and the project checks are still to run on it, and the Integration
 Notes still give older layouts' figures. The table below is that of
@@ -178,7 +179,7 @@ The items below are open. `signoff/pending` has no row; every project
 check passes on route17, the clean build of commit d66edd9.
 
 - **Layout and sign-off of commit 0ec08e5.** The mended RTL and the 25 ps
-  clk_smp to clk_cfg skew have reached global routing only (route18). The
+  clk_smp to clk_cfg skew have reached detailed routing only (route18). The
   release build (`make signoff SIGNOFF_FLAGS=--record`, which also renews
   `runs/signoff.csv`), the whole sign-off in every mode and corner, the
   project checks and the Integration Notes' figures from that layout are
