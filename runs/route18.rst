@@ -57,6 +57,14 @@ Detailed routing of that database at 8 threads ended with no violation in
 117.6 min (7,053 s, peak 35 GB), with a CI run on the same machine for the
 first 45 min of it. The violation counts after each iteration were 31,320,
 4,144, 2,710, 74, 6, 6 and 0 (route17 at 12 threads: 29,224 to 0 in
-88 min), for 650,240 µm of wire and 1,132,028 vias. The release build of
-commit 0ec08e5 with the ECO, the sign-off in every mode and the project
-checks were not run in this trial.
+88 min), for 650,240 µm of wire and 1,132,028 vias. The flow's final step then wrote the base layout's GDS.
+On its SPEF, the flow's timer with both corners loaded gives -9.86 ps of
+setup (TNS -17.05 ps) on three endpoints of one bounded crossing, clk_cfg to
+clk_est into ``u_axi_cfg.u_est_bridge.ack_rdata[7]``, which the ECO's
+functional step is there to repair; every clock group meets setup
+(clk_smp +19.6 ps at ``u_capture.finish_q``), and hold is +9.75 ps. The
+flow's own drop analysis reads 3.16% on VDD and 2.99% on VSS; it is not
+sign-off's analysis, which gave 2.51% on route17, and the two were not
+compared on one layout. The release build of commit 0ec08e5 with the ECO,
+the sign-off in every mode and the project checks were not run in this
+trial.
