@@ -63,8 +63,10 @@ setup (TNS -17.05 ps) on three endpoints of one bounded crossing, clk_cfg to
 clk_est into ``u_axi_cfg.u_est_bridge.ack_rdata[7]``, which the ECO's
 functional step is there to repair; every clock group meets setup
 (clk_smp +19.6 ps at ``u_capture.finish_q``), and hold is +9.75 ps. The
-flow's own drop analysis reads 3.16% on VDD and 2.99% on VSS; it is not
-sign-off's analysis, which gave 2.51% on route17, and the two were not
-compared on one layout. The release build of commit 0ec08e5 with the ECO,
+flow's own drop analysis reads 3.16% on VDD and 2.99% on VSS. Sign-off's
+power and ir groups alone on the same base layout (``--only power,ir -D
+variant=base``) passed, with 97.97 mW and a worst static drop of 2.52%
+(17.6 mV at ``u_cap0``), against 96.9 mW and 2.51% on route17's final
+layout, so the flow's figure is not the one that the limit judges. The release build of commit 0ec08e5 with the ECO,
 the sign-off in every mode and the project checks were not run in this
 trial.
