@@ -9,7 +9,9 @@ MODELS=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 THREADS=4
 NETLIST_TIMEOUT=300
 BUILD_TIMEOUT=900
-SIM_TIMEOUT=600
+# Beside other checks the routed netlist's simulation ran 542 to 671 s
+# (route19, chains of up to 2,766 flops)
+SIM_TIMEOUT=1800
 
 ODB=""
 RUN=""
