@@ -12,14 +12,15 @@ Astilbe-TICAL is delivered as one hardened block, ``astilbe_tical``, flat in
 ASAP7 and built for 1.0 GHz in the SS corner (0.63 V, 100 C). Its die is
 226.476 x 163.080 µm with the long side east-west, around a core of 222.156 x
 158.760 µm that is derived in the Astilbe-TICAL Specification, section 16.
-After the ECO of run route6 it holds 108,538 placed cells and 10 SRAM macros.
+After the ECO of run route19 it holds 111,399 placed cells and 10 SRAM macros.
 Signals use M1 to M7, and M8 and M9 carry power.
 
 The chip contains two instances, one for each polarization. Each instance has
 its own converter pair, frame strobe, AXI4-Lite port, resets and pass-through
 bus, and both instances use the same views. The figures in these notes come
-from run route6 after its ECO, and each table names its source. The block is
-not yet signed off, so the figures will change with the next run.
+from run route19, the layout of release 1.3 after its ECO: sign-off, the
+project's clock report on sign-off's parasitics, and the view check on the
+same database.
 
 Clocks
 ======
@@ -51,30 +52,29 @@ domains do. The insertion delays below run from the source pin to every
 register and SRAM clock pin of the domain. They are late arrivals with the 5%
 derate, from an ideal edge at a BUFx4_ASAP7_75t_R that drives the pin, and the
 chip balances its own tree against them. The figures are those of the
-project's clock report on sign-off's parasitics of run route10, the
-signed-off layout. The other figures of these notes come from run route6
-after its ECO unless a table names route7, route9 or route10.
+project's clock report on sign-off's parasitics of run route19.
 
 ========  =======  ========  ==============  ==============
 Domain    Mode     Pin       SS (ps)         FF (ps)
 ========  =======  ========  ==============  ==============
-clk_smp   func     clk_smp   224.4 to 266.2  141.5 to 181.9
-clk_smp   shift    scan_clk  261.2 to 303.0  163.5 to 212.0
-clk_smp   capture  clk_smp   265.1 to 308.0  163.5 to 206.6
-clk_est   func     clk_est   222.9 to 290.6  143.3 to 185.4
-clk_est   shift    scan_clk  266.8 to 311.8  175.9 to 218.0
-clk_est   capture  clk_est   264.7 to 309.7  166.9 to 209.0
-clk_cfg   func     clk_cfg   227.7 to 267.2  145.2 to 180.6
-clk_cfg   shift    scan_clk  205.4 to 245.0  136.4 to 171.9
-clk_cfg   capture  scan_clk  205.4 to 245.0  136.4 to 171.9
-clk_fec   func     clk_fec   187.1 to 198.6  124.3 to 134.7
-clk_fec   shift    scan_clk  200.3 to 211.7  136.4 to 146.8
-clk_fec   capture  scan_clk  200.3 to 211.7  136.4 to 146.8
+clk_smp   func     clk_smp   218.6 to 277.7  137.3 to 176.8
+clk_smp   shift    scan_clk  268.4 to 315.1  164.8 to 219.9
+clk_smp   capture  clk_smp   268.2 to 309.9  164.8 to 205.7
+clk_est   func     clk_est   223.9 to 294.1  145.1 to 194.1
+clk_est   shift    scan_clk  289.8 to 344.7  181.7 to 240.9
+clk_est   capture  clk_est   276.4 to 331.3  174.1 to 223.2
+clk_cfg   func     clk_cfg   196.3 to 229.4  125.3 to 150.7
+clk_cfg   shift    scan_clk  226.0 to 255.6  143.9 to 176.6
+clk_cfg   capture  scan_clk  226.0 to 255.6  143.9 to 176.6
+clk_fec   func     clk_fec   184.4 to 230.1  122.2 to 145.1
+clk_fec   shift    scan_clk  209.2 to 230.1  144.5 to 165.6
+clk_fec   capture  scan_clk  209.2 to 230.1  144.5 to 165.6
 ========  =======  ========  ==============  ==============
 
 The specification limits the insertion delay to 350 ps and the spread to 80
-ps in every domain and mode. In route10 the insertion delay is at most
-311.8 ps and the spread at most 67.7 ps. The
+ps in every domain and mode. In route19 the insertion delay is at most
+344.7 ps (clk_est, shift, SS) and the spread at most 70.2 ps (clk_est, func,
+SS). The
 Liberty models of section 8 carry each clock pin's earliest and latest
 insertion delay as clock tree arcs, without the driver and the derate.
 
@@ -249,15 +249,15 @@ the outline.
 The specification limits the static IR drop to 3% per rail, and in the chip
 the drops of the chip's grid and of the block add up. Sign-off measures the
 block's share with every point of the M9 straps held at the supply, at the TT
-corner (0.70 V) and the power below. The block then takes 2.51% (17.6 mV) on
-VDD and 2.29% (16.1 mV) on VSS in run route6 after its ECO. The chip's grid,
-from its supply to every point of those straps, may therefore add at most
-0.49% (3.4 mV) on VDD and 0.71% (about 5 mV) on VSS.
+corner (0.70 V) and the power below. The block then takes 2.52% (17.6 mV) on
+VDD and 2.30% (16.1 mV) on VSS in run route19. The chip's grid, from its
+supply to every point of those straps, may therefore add at most 0.48%
+(3.4 mV) on VDD and 0.70% (about 4.9 mV) on VSS.
 
 The power figures below are those of sign-off's workload run on the routed
-block, at TT. The specification's macro powers, taken from the block's limits,
-are added to each macro's own Liberty power. The macros' views are
-typical-only, so every macro figure is an estimate.
+block of run route19, at TT. The specification's macro powers, taken from the
+block's limits, are added to each macro's own Liberty power. The macros' views
+are typical-only, so every macro figure is an estimate.
 
 ==================================  ========  ========================================
 Item                                Power     Basis
@@ -266,9 +266,9 @@ Item                                Power     Basis
 256x32 symbol stores (2)            3.0 mW    1.5 mW each, specification
 64x256 tables (2)                   6.0 mW    3.0 mW each, specification
 Macros in all                       61.9 mW   the above and the macro models, sign-off
-Standard cells                      35.2 mW   sign-off, 8.6 mW of it in the clock trees
-One instance                        97.1 mW   sign-off, about 139 mA per rail
-Two instances                       194.1 mW  about 277 mA per rail
+Standard cells                      36.1 mW   sign-off, 8.8 mW of it in the clock trees
+One instance                        98.0 mW   sign-off, about 140 mA per rail
+Two instances                       195.9 mW  about 280 mA per rail
 ==================================  ========  ========================================
 
 Hand-off Views
@@ -319,18 +319,18 @@ SPEF views and compares its worst slack with sign-off's for the same database.
 It fails on a difference of more than 1 ps, on an SDC that reads another file,
 and on a view that is missing, warns or leaves a loaded net without
 parasitics. It needs sign-off's report of the same database, so it runs after
-sign-off and is not part of ``make views``. The results for run route6 after
-its ECO are given below, in ps, and no pair differed by more than 0.001 ps.
+sign-off and is not part of ``make views``. The results for run route19 are
+given below, in ps, and no pair differed by more than 0.001 ps.
 
 =======  ======  ==========  ==============  =========  =============
 Mode     Corner  Setup view  Setup sign-off  Hold view  Hold sign-off
 =======  ======  ==========  ==============  =========  =============
-func     SS      7.943       7.943           26.509     26.509
-shift    SS      145.184     145.184         31.224     31.224
-capture  SS      18.286      18.286          31.597     31.597
-func     FF      354.931     354.931         4.685      4.685
-shift    FF      540.472     540.472         3.223      3.223
-capture  FF      385.213     385.213         5.153      5.153
+func     SS      7.089       7.089           39.845     39.845
+shift    SS      98.222      98.222          32.970     32.970
+capture  SS      7.089       7.089           39.433     39.433
+func     FF      289.537     289.537         9.034      9.034
+shift    FF      289.537     289.537         5.793      5.793
+capture  FF      289.537     289.537         9.034      9.034
 =======  ======  ==========  ==============  =========  =============
 
 Timing Models
@@ -340,8 +340,8 @@ Each Liberty view is OpenSTA's timing model of one mode at one corner, written
 with that corner alone loaded. It is made from the mode's SDC view without the
 driving cells and output loads, because the model would otherwise fold the
 clock pin's driving cell into every arc. In the func model at SS of run
-route6 after its ECO, that cell added 9 to 11 ps to the clk_smp insertion
-delay and 20 ps to the slowest clock-to-output arc of fec_out_data.
+route19, that cell added 10.0 to 11.6 ps to the clk_smp insertion delay and
+22.2 ps to every clock-to-output arc of fec_out_data.
 
 Each model holds the following.
 
