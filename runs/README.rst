@@ -38,6 +38,7 @@ route15    dc7e986   ECO route        n/a       n/a        n/a        0         
 route16    dc7e986   sign-off         n/a       n/a        n/a        0         0      ECO trials; record fails only
 route17    dc7e986   sign-off         +9.2      0          +5.6       0         0      106,298 placed cells, PASS
 route18    0ec08e5   detailed route   +1.3      0          +17.6      0         0      103,573 placed instances, 53.0%
+route19    0ec08e5   sign-off         +7.1      0          +5.8       0         0      111,399 placed cells, PASS
 =========  ========  ===============  ========  =========  =========  ========  =====  ===========================
 
 Runs marked tree ran on the working tree while the units were being
@@ -61,7 +62,10 @@ its sign-off failed only ``record``, whose figures are route13's. route17 is
 the release build of commit d66edd9, one ``make signoff SIGNOFF_FLAGS=--record``
 from a clean clone, alone. route18 is a trial of commit 0ec08e5's RTL up
 to detailed routing at 8 threads on a copy of the tree; its slack figures
-are the flow's own after global routing. route4 to route6 start
+are the flow's own after global routing. route19 is the release build of
+commit 9abd7e1 (RTL, constraints and flow of 0ec08e5), one ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone whose build folder held route18's
+base layout, so it began at the ECO. route4 to route6 start
 from the route3 placement and differ from it in
 their clock hooks, the repair after global routing and the ECO. The flow
 settings of each run are those of the commit named in its record.
@@ -100,5 +104,7 @@ Records
 .. include:: route17.rst
 
 .. include:: route18.rst
+
+.. include:: route19.rst
 
 .. include:: checks.rst
