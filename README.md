@@ -305,7 +305,8 @@ the flow through placement, `signoff run --early` on the placed database,
 the floorplan and scan check and the project checks' bad-input tests that
 need only the placed design, the last two beside the early sign-off. It
 took 34 minutes on a clean clone with an empty home folder (`runs/checks.rst`,
-CI Time), and 1,796 s in CI on commit d66edd9.
+CI Time), 1,796 s in CI on commit d66edd9, and 38 min 50 s on a clean
+clone of commit fcfc32b.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (`make
 final`), runs the ECO stage (`make eco`), writes the hand-off views into
