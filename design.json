@@ -104,7 +104,7 @@
       "+test=reset_cfg,reset_all,coef_reset",
       "+test=tables",
       "+test=axi",
-      "+test=scan_capture,upper_fields,forget_hold"
+      "+test=scan_capture,upper_fields,forget_hold,growth_hold"
     ]
   },
   "spec": "doc/plan.rst",

@@ -260,7 +260,7 @@ Field         Meaning
 ============  ============================================================================================================================
 HOLD          while set, the reference generator starts no new word and the estimator accepts no new update
 CLEAR         writing 1 reinitialises the states of all 16 sub-streams to the cleared values of the specification, section 10. It reads 0.
-FORGET_SHIFT  forgetting factor lambda = 1 / (1 + 2^-k) for k = FORGET_SHIFT
+FORGET_SHIFT  lambda = 1 / (1 + 2^-k) for k = FORGET_SHIFT (0 to 15), and 1 in an update that holds the growth (specification, section 10)
 IDLE          no update in flight, no clear sweep or parameter access, and no word in progress in the reference generator
 SET_PENDING   a shadow set has been offered and not yet acknowledged
 ROW           row of the table (64 phases)

@@ -555,6 +555,9 @@ list runs several tests in order in one simulation. The tests are listed below.
    * - forget_hold
      - HOLD and a new FORGET_SHIFT written while a 32-word buffer drains
      - every state word equal to the model's with the old shift up to the next update
+   * - growth_hold
+     - FORGET_SHIFT 0 and one 24-word LAST field per superframe, so a diagonal covariance term reaches the hold level in every estimate
+     - after each estimate, read under HOLD: every state word equal to the model's, no term at its limit, timing phase within 0.08 sample of the mean delay after the first estimate and within 0.005 after later ones
 
 Every run that exercises the estimator prints ``FIGURE update_interval``
 (mean clk_est cycles between completed updates), ``FIGURE update_latency``

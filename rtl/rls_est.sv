@@ -164,6 +164,7 @@ module rls_est
   logic signed [31:0]         lane_base0 [LANE_COUNT];
   logic signed [31:0]         lane_base1 [LANE_COUNT];
   logic [LANE_COUNT-1:0]      lane_parameter;
+  logic [LANE_COUNT-1:0]      lane_hold_growth;
   logic signed [31:0]         result0;
   logic signed [31:0]         result1;
 
@@ -198,6 +199,7 @@ module rls_est
       .writeback_base0     (lane_base0[j]),
       .writeback_base1     (lane_base1[j]),
       .writeback_parameter (lane_parameter[j]),
+      .writeback_hold_growth (lane_hold_growth[j]),
       .writeback_result0   (result0),
       .writeback_result1   (result1),
       .busy                (lane_busy[j]),
@@ -237,6 +239,7 @@ module rls_est
   logic signed [31:0]              base0;
   logic signed [31:0]              base1;
   logic                            parameter_term;
+  logic                            hold_growth;
   logic [3:0]                      writeback_shift;
 
   always_ff @(posedge clk) begin
@@ -261,6 +264,7 @@ module rls_est
     base0           = '0;
     base1           = '0;
     parameter_term  = 1'b0;
+    hold_growth     = 1'b0;
     writeback_shift = '0;
     for (int j = 0; j < LANE_COUNT; j++) begin
       if (recip_lane_q == ($clog2(LANE_COUNT+1))'(j)) begin
@@ -273,6 +277,7 @@ module rls_est
         base0           = lane_base0[j];
         base1           = lane_base1[j];
         parameter_term  = lane_parameter[j];
+        hold_growth     = lane_hold_growth[j];
         writeback_shift = lane_recip_shift[j];
       end
     end
@@ -291,6 +296,7 @@ module rls_est
     .base           (base0),
     .parameter_term (parameter_term),
     .forget_shift   (writeback_shift),
+    .hold_growth    (hold_growth),
     .result         (result0)
   );
 
@@ -300,6 +306,7 @@ module rls_est
     .base           (base1),
     .parameter_term (parameter_term),
     .forget_shift   (writeback_shift),
+    .hold_growth    (hold_growth),
     .result         (result1)
   );
 

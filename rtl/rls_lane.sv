@@ -30,6 +30,7 @@ module rls_lane
   output logic signed [31:0]        writeback_base0,
   output logic signed [31:0]        writeback_base1,
   output logic                      writeback_parameter,
+  output logic                      writeback_hold_growth,
   input  logic signed [31:0]        writeback_result0,
   input  logic signed [31:0]        writeback_result1,
 
@@ -567,6 +568,27 @@ module rls_lane
 
   logic parameter_q;
 
+  // Growth hold
+  // An update leaves out the forgetting growth when a diagonal term of the
+  // covariance that it read is at or above the hold level, 512 - 2^(9-k) for
+  // k = FORGET_SHIFT from 1 up and 192 for k = 0. The growth then cannot
+  // carry a term out of the Q10.22 range, and at k = 0 the terms stay low
+  // enough for the 24-bit sums of the next update. cov_q holds the terms that
+  // the update read from cycle 6 to its last write.
+  function automatic logic at_hold_level(input logic signed [31:0] value, input logic [3:0] shift);
+    if (value[31]) begin
+      return 1'b0;
+    end else if (shift == 4'd0) begin
+      return value[30] || (value[29] && value[28]);
+    end
+    return &(value[30:16] | (15'h7FFF >> shift));
+  endfunction
+
+  logic growth_hold;
+
+  assign growth_hold = at_hold_level(cov_q[P00], shift_q) || at_hold_level(cov_q[P11], shift_q)
+                    || at_hold_level(cov_q[P22], shift_q) || at_hold_level(cov_q[P33], shift_q);
+
   always_ff @(posedge clk) begin
     parameter_q <= at(32) || at(33);
   end
@@ -577,6 +599,7 @@ module rls_lane
   assign writeback_base0     = base0;
   assign writeback_base1     = base1;
   assign writeback_parameter = parameter_q;
+  assign writeback_hold_growth = growth_hold;
   assign result0             = writeback_result0;
   assign result1             = writeback_result1;
 

@@ -8,6 +8,7 @@ module rls_writeback (
   input  logic signed [31:0] base,
   input  logic               parameter_term,
   input  logic [3:0]         forget_shift,
+  input  logic               hold_growth,
 
   output logic signed [31:0] result
 );
@@ -39,6 +40,9 @@ module rls_writeback (
   // ---------------------------------------------------------------------------
   // Stage 2: apply it to the old term
   // ---------------------------------------------------------------------------
+  // hold_growth belongs to the term in this stage, not to the inputs of stage
+  // 1: it comes from the lane that owns the term, which holds it over its
+  // whole write-back window.
   logic signed [47:0] term;
   logic signed [47:0] term_q;
   logic signed [47:0] growth_q;
@@ -47,7 +51,7 @@ module rls_writeback (
 
   always_ff @(posedge clk) begin
     term_q   <= term;
-    growth_q <= parameter1_q ? 48'sd0 : term >>> shift1_q;
+    growth_q <= (parameter1_q || hold_growth) ? 48'sd0 : term >>> shift1_q;
   end
 
   // ---------------------------------------------------------------------------

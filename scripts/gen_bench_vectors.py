@@ -8,6 +8,7 @@ import re
 import pathlib
 import random
 import sys
+from dataclasses import dataclass
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
@@ -228,7 +229,24 @@ def pair_words(writes):
     return [(address << 32) | (data & 0xFFFFFFFF) for address, data in writes]
 
 
-def generate_scenario(scn):
+@dataclass
+class ScenarioModel:
+    """Inputs of one scenario and the model's run over them."""
+    sf_data: list
+    stores: list
+    pulse_rows: list
+    deriv_rows: list
+    valid: list
+    data: list
+    strobe: list
+    beat_of_cycle: list
+    sf_cycle: list
+    config: system.SystemConfig
+    reload: tuple
+    result: system.SystemResult
+
+
+def run_model(scn):
     rng = random.Random(scn.seed)
     symbols = scn.sf_beats * 2 * scn.sym_step // 65536 + 64
     waveform = system.Waveform.random(symbols, scn.sym_step, scn.seed + 100)
@@ -259,6 +277,14 @@ def generate_scenario(scn):
         reload = (sf_cycle[scn.reload_at], stores, pulse_for_reload(pulse_rows), deriv_rows)
     result = system.run_system(config, valid, data, strobe, stores, pulse_rows, deriv_rows,
                                reload=reload)
+    return ScenarioModel(sf_data, stores, pulse_rows, deriv_rows, valid, data, strobe,
+                         beat_of_cycle, sf_cycle, config, reload, result)
+
+
+def generate_scenario(scn):
+    model = run_model(scn)
+    result = model.result
+    sf_cycle = model.sf_cycle
 
     # per superframe expectations at the check point
     header = [scn.superframes, scn.sf_beats, scn.gap_period, CHECK_POSITION, scn.prefix,
@@ -315,27 +341,32 @@ def generate_scenario(scn):
         delay = lanes.delay_code(ideal[s][2]) & 0x3FFFF
         ideal_words.append((delay << 32) | (offset << 16) | gain)
 
-    state_words = []
-    for s in range(16):
-        state_words.extend(result.states[s].par_words()[:3])
-    for s in range(16):
-        state_words.extend(result.states[s].cov_words()[:5])
-
-    expect = header + checks + sets_words + ideal_words + state_words
+    expect = header + checks + sets_words + ideal_words + state_block(result.states)
     write_hex(scn.name + "_expect.hex", 64, expect,
               "header {}, checks {}, sets {}, ideal 16, state 128".format(
                   HEADER_WORDS, len(checks), len(sets_words)))
-    write_hex(scn.name + "_signal.hex", 48, sf_data, "one superframe of {} beats".format(scn.sf_beats))
+    write_hex(scn.name + "_signal.hex", 48, model.sf_data, "one superframe of {} beats".format(scn.sf_beats))
 
-    write_hex(scn.name + "_config.hex", 48, pair_words(config_writes(scn, stores)),
+    write_hex(scn.name + "_config.hex", 48, pair_words(config_writes(scn, model.stores)),
               "address[47:32] data[31:0]")
     if scn.name == "reload":
-        write_hex("tables_reload.hex", 48, pair_words(table_writes(reload[2], deriv_rows, tables=(0,))),
+        write_hex("tables_reload.hex", 48,
+                  pair_words(table_writes(model.reload[2], model.deriv_rows, tables=(0,))),
                   "address[47:32] data[31:0]")
     print("{}: {} sets, {} updates, T {:.4f} (true {:.4f}), {} fills".format(
         scn.name, len(result.sets), result.updates, result.timing_phase / 65536.0, timing,
         len(result.fills)))
-    return pulse_rows, deriv_rows
+    return model
+
+
+def state_block(states):
+    """Parameter words 0-2 of every sub-stream, then covariance words 0-4."""
+    words = []
+    for state in states:
+        words.extend(state.par_words()[:3])
+    for state in states:
+        words.extend(state.cov_words()[:5])
+    return words
 
 
 def config_writes(scn, stores):
@@ -420,8 +451,8 @@ def interlock_fields():
 def generate_estimator():
     tables = {}
     for scn in scenarios():
-        pulse_rows, deriv_rows = generate_scenario(scn)
-        tables[scn.sym_step] = (pulse_rows, deriv_rows)
+        model = generate_scenario(scn)
+        tables[scn.sym_step] = (model.pulse_rows, model.deriv_rows)
     for step, (pulse_rows, deriv_rows) in tables.items():
         write_hex("tables_{:04x}.hex".format(step), 48, pair_words(table_writes(pulse_rows, deriv_rows)),
                   "address[47:32] data[31:0]")
@@ -507,6 +538,81 @@ def generate_forget():
 
 
 # -----------------------------------------------------------------------------
+# Growth hold at the shortest memory
+# -----------------------------------------------------------------------------
+# With FORGET_SHIFT 0 every update doubles Pn in the directions that it does
+# not excite, so diagonal terms reach the upper half of their range within a
+# few updates of a sub-stream and the growth hold acts in every estimate. The
+# bench pauses the stream at each check point and reads the states back, so
+# the model's states are written for every check point, with the count of
+# held updates since the one before.
+GROWTH_SHIFT = 0
+GROWTH_TIMING = (0.08, 0.005)           # T from the mean delay, first and later estimates
+GROWTH_HELD_MIN = 16
+
+
+def point_cut(scn, model, k):
+    """Port cycles up to and including the beat of check point k."""
+    beat = scn.prefix + k * scn.sf_beats + CHECK_POSITION
+    return model.beat_of_cycle.index(beat) + 1
+
+
+def held_updates(scn, model, before, after):
+    """Updates between two check points that start from a held Pn."""
+    states = [state.copy() for state in before.states]
+    count = 0
+    for fill in after.fills[len(before.fills):]:
+        records = refgen.buffer_updates(fill.words, fill.descriptor, model.stores, model.pulse_rows,
+                                        model.deriv_rows, before.timing_phase, scn.sym_step)
+        for record in records:
+            values = record.as_tuple()
+            count += rls.growth_held(states[values[0]].cov, scn.forget_shift)
+            rls.run([values], scn.forget_shift, states=states)
+    return count
+
+
+def generate_growth_hold():
+    rng = random.Random(17)
+    scn = Scenario("growth_hold", [field(200, 24, 1, 16, 0, last=True)],
+                   channel_set(rng, 0.2, 0.15, 20.0), superframes=4, sf_beats=8192,
+                   forget_shift=GROWTH_SHIFT)
+    model = generate_scenario(scn)
+    timing, _ = system.ideal_coefficients(scn.channels)
+
+    # model runs cut short after each check point's beat
+    points = []
+    for k in range(scn.superframes + 1):
+        cut = point_cut(scn, model, k)
+        points.append(system.run_system(model.config, model.valid[:cut], model.data[:cut],
+                                        model.strobe[:cut], model.stores, model.pulse_rows,
+                                        model.deriv_rows))
+    held = [0] + [held_updates(scn, model, before, after) for before, after in zip(points, points[1:])]
+
+    estimates = [k for k in range(1, len(points)) if len(points[k].sets) > len(points[k - 1].sets)]
+    for n, k in enumerate(estimates):
+        error = points[k].timing_phase / 65536.0 - timing
+        if abs(error) > GROWTH_TIMING[min(n, 1)] or held[k] == 0:
+            raise SystemExit("growth_hold: check point {}, T {:+.4f} from the mean delay, {} held".format(
+                k, error, held[k]))
+    if sum(held) < GROWTH_HELD_MIN:
+        raise SystemExit("growth_hold: {} held updates".format(sum(held)))
+
+    header = [len(points), scn.forget_shift, int(round(GROWTH_TIMING[0] * 65536)),
+              int(round(GROWTH_TIMING[1] * 65536))]
+    header.extend([0] * (HEADER_WORDS - len(header)))
+    words = []
+    for k, point in enumerate(points):
+        words.append((len(point.sets) << 32) | held[k])
+        words.append(point.timing_phase & 0x3FFFF)
+        words.extend(state_block(point.states))
+    write_hex("growth_hold_points.hex", 64, header + words,
+              "header {}, then per check point: sets[63:32] held updates[31:0], T, state 128".format(
+                  HEADER_WORDS))
+    print("growth_hold: held updates {}, T {}".format(
+        held, " ".join("{:.4f}".format(p.timing_phase / 65536.0) for p in points)))
+
+
+# -----------------------------------------------------------------------------
 # Capture overrun
 # -----------------------------------------------------------------------------
 # With HOLD set no buffer is released, so a repeated field fills the ring and
@@ -546,6 +652,7 @@ def main():
     generate_overrun()
     generate_upper_fields()
     generate_forget()
+    generate_growth_hold()
 
 
 if __name__ == "__main__":

@@ -876,6 +876,13 @@ module astilbe_tical_tb;
   real         interval_sum;
   int          interval_count;
 
+  // Model states at every check point, for runs that read them back
+  localparam int POINT_WORDS = 130;
+  localparam int POINTS_MAX  = HEADER + 8 * POINT_WORDS;
+
+  logic [63:0] point_expect [POINTS_MAX];
+  bit          point_checks;
+
   function automatic int expect_checks_base();
     return HEADER;
   endfunction
@@ -985,10 +992,15 @@ module astilbe_tical_tb;
         end
       end
       if (position == scn_check_position) checks_due = superframe + 1;
-      if (position == scn_check_position && superframe == scn_reload_at) stream_pause_request = 1'b1;
+      if (position == scn_check_position && (superframe == scn_reload_at || point_checks)) begin
+        stream_pause_request = 1'b1;
+      end
       if (position == scn_window_start || position == scn_window_end) window_mark = position;
       beat++;
     end
+
+    // the last check point has no beat after it to show its pause
+    stream_paused = stream_pause_request;
     @(posedge clk_smp);
     #(SKEW);
     smp_in_valid = 1'b0;
@@ -1166,6 +1178,9 @@ module astilbe_tical_tb;
       end
       begin
         if (scn_reload_at != 16'hFFFF) reload_pulse_table();
+      end
+      begin
+        if (point_checks) check_points();
       end
     join
     wait_drained(2 * SMP_LATENCY);
@@ -2243,6 +2258,95 @@ module astilbe_tical_tb;
   endtask
 
   // ===========================================================================
+  // Growth hold
+  // ===========================================================================
+  function automatic bit at_limit(input logic [31:0] term);
+    return term == 32'h7FFF_FFFF || term == 32'h8000_0000;
+  endfunction
+
+  // States at each check point that follows an estimate. They are read under
+  // HOLD with the stream paused, so no update falls between two reads.
+  task automatic check_points();
+    logic [31:0] control;
+    logic [31:0] timing;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] diagonal;
+    logic [63:0] expected;
+    int          base;
+    int          word;
+    int          estimates;
+    int          upper_terms;
+    real         largest;
+    real         true_timing;
+    real         error;
+    real         tolerance;
+
+    true_timing = real'($signed(scn_expect[8][17:0])) / 65536.0;
+    estimates = 0;
+    for (int k = 0; k <= scn_superframes; k++) begin
+      wait (stream_paused);
+      base = HEADER + POINT_WORDS * k;
+      if (k == 0 || point_expect[base][63:32] == point_expect[base - POINT_WORDS][63:32]) begin
+        stream_pause_request = 1'b0;
+        if (k < scn_superframes) wait (!stream_paused);
+        continue;
+      end
+
+      read_reg(REG_EST_CTRL, control);
+      write_reg(REG_EST_CTRL, control | 32'h1);
+      wait_estimator_idle();
+
+      // parameters and covariance against the model
+      upper_terms = 0;
+      largest = 0.0;
+      for (int i = 0; i < 128; i++) begin
+        word = (i < 48) ? 8 * (i / 3) + i % 3 : 128 + 8 * ((i - 48) / 5) + (i - 48) % 5;
+        expected = point_expect[base + 2 + i];
+        read_reg(REG_STATE + 16'(8 * word), low);
+        read_reg(REG_STATE + 16'(8 * word + 4), high);
+        check({high, low} === expected,
+              $sformatf("check point %0d: state word %0d %h, model %h", k, word, {high, low}, expected));
+        if (word >= 128 || word % 8 != 2) begin
+          check(!at_limit(low) && !at_limit(high),
+                $sformatf("check point %0d: state word %0d %h has a term at the limit", k, word,
+                          {high, low}));
+        end
+        if (word >= 128 && word % 8 inside {0, 2, 3, 4}) begin
+          diagonal = (word % 8 < 3) ? low : high;
+          if (real'($signed(diagonal)) > largest) largest = real'($signed(diagonal));
+          if (!diagonal[31] && diagonal[30]) upper_terms++;
+        end
+      end
+
+      // timing phase against the mean channel delay
+      read_reg(REG_TIMING_PHASE, timing);
+      tolerance = real'(point_expect[2 + (estimates == 0 ? 0 : 1)]) / 65536.0;
+      error = real'($signed(timing)) / 65536.0 - true_timing;
+      check(magnitude(error) <= tolerance,
+            $sformatf("check point %0d: timing phase %0.4f, mean channel delay %0.4f", k,
+                      real'($signed(timing)) / 65536.0, true_timing));
+      $display("check point %0d: %0d updates held in the model, timing phase %0.4f, mean delay %0.4f",
+               k, point_expect[base][31:0], real'($signed(timing)) / 65536.0, true_timing);
+      $display("check point %0d: largest diagonal term %0.1f, %0d diagonal terms of 256 or more", k,
+               largest / 4194304.0, upper_terms);
+      estimates++;
+
+      write_reg(REG_EST_CTRL, control);
+      stream_pause_request = 1'b0;
+      if (k < scn_superframes) wait (!stream_paused);
+    end
+  endtask
+
+  task automatic test_growth_hold();
+    reset_smp_est();
+    $readmemh("tests/cases/bench/growth_hold_points.hex", point_expect);
+    point_checks = 1'b1;
+    run_scenario("growth_hold", 16'h4000, 1'b0);
+    point_checks = 1'b0;
+  endtask
+
+  // ===========================================================================
   // Superframe stream
   // ===========================================================================
   // Whole superframes of valid beats, the strobe on every position-0 beat.
@@ -2759,6 +2863,7 @@ module astilbe_tical_tb;
       "scan_capture":  test_scan_capture();
       "upper_fields":  test_upper_fields();
       "forget_hold":   test_forget_hold();
+      "growth_hold":   test_growth_hold();
       "clear_post":    test_clear_post();
       "clear_latency": test_clear_latency();
       "field_rewrite": test_field_rewrite();
@@ -2783,6 +2888,7 @@ module astilbe_tical_tb;
     interval_sum = 0.0;
     interval_count = 0;
     scn_reload_at = 16'hFFFF;
+    point_checks = 1'b0;
     est_macs = 0;
     updates_base = '0;
     sets_base = '0;

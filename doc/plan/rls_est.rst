@@ -24,9 +24,11 @@ lambda = 1/(1 + 2^-k), so dividing by lambda is a shift and an add.
 
 The stored covariance is Pn = 2^k P / lambda, where P is the covariance of the
 textbook recursion. This scaling keeps Pn near the inverse of the regressor's
-correlation matrix for every k, so one fixed-point format serves the whole
-range of FORGET_SHIFT, and the reciprocal sees 2^k + x'Pn x, which is never
-below 1. The update is
+correlation matrix for every k, and the reciprocal sees 2^k + x'Pn x, which is
+never below 1. Over a short memory the weighted correlation of a weak
+regressor can fall far below its mean, and Pn then rises far above it. The
+growth hold below keeps Pn inside its format in that case, so one fixed-point
+format serves the whole range of FORGET_SHIFT. The update is
 
 .. code-block:: text
 
@@ -37,6 +39,16 @@ below 1. The update is
    e     = y - theta' x - e_res r'
    theta = theta + g e 2^-k
    Pn    = (Pn - g pi' 2^-k) (1 + 2^-k)
+
+An update whose Pn, as read, has a diagonal term at or above the hold level
+holds the growth and writes Pn - g pi' 2^-k. The hold level is 512 - 2^(9-k)
+for k from 1 up and 192 for k = 0. An update that holds the growth runs with
+lambda = 1, so Pn stays the inverse of a weighted correlation, with a longer
+memory in the direction that lacks excitation, and it can only shrink. The
+growth of a diagonal term below the level stays below 512, so no term of a
+positive definite Pn leaves its format. At k = 0 a term near 512 could
+saturate the 24-bit sums of the next update (v in particular), and the
+downdate would then leave Pn indefinite, so the level is lower there.
 
 Pn is symmetric and its 10 upper terms are stored. Because r' is known only
 after the first two multiplies, Pn x is split into partial sums without the
@@ -89,7 +101,8 @@ respect to sample time, so d comes out in samples.
 
 The write-back forms each new term from its 48-bit product without an
 intermediate rounding. For the covariance, t = Pn - (g_i pi_j >>> (4 + k)) and
-the new term is sat32(t + (t >>> k)). For the parameters, the new term is
+the new term is sat32(t + (t >>> k)), or sat32(t) when the update holds the
+growth. For the parameters, the new term is
 sat32(theta + (g_i e >>> (6 + k))).
 
 Fixed-Point Study
@@ -180,7 +193,10 @@ The product of MAC 0 and of MAC 1 in each of cycles 25 to 31 goes to one of
 the two write-back channels, which take three cycles (shift, add and growth
 with saturation). The two terms of one memory word are therefore written six
 cycles after their multiplies. A lane uses the channels in cycles 28 to 34
-only.
+only. The lane compares bits 31 to 16 of the diagonal terms that it read with
+the hold level of its FORGET_SHIFT, and a channel applies the hold in its
+second stage, in cycles 29 to 33 for the covariance terms, while the lane's
+window still selects it.
 
 The reciprocal unit takes s from the accumulator of MAC 0 of the lane in
 cycle 15 and holds that lane selected until another lane reaches cycle 15, so

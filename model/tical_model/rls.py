@@ -55,6 +55,11 @@ INV_F = 22
 P0_DEFAULT = 16 << COV_F
 FORGET_SHIFT_DEFAULT = 6
 
+# Growth hold: an update whose Pn has a diagonal term at or above the hold
+# level leaves out the forgetting growth. The level is 512 - 2^(9-k) for k
+# from 1 up and 192.0 for k = 0.
+DIAGONAL = (0, 4, 7, 9)
+
 # Covariance word layout: word i holds (low, high) = COV_PAIRS[i]
 COV_PAIRS = ((0, 1), (2, 3), (4, 5), (6, 7), (8, 9))
 COV_INDEX = ((0, 0), (0, 1), (0, 2), (0, 3), (1, 1), (1, 2), (1, 3), (2, 2), (2, 3), (3, 3))
@@ -173,6 +178,20 @@ def initial_states(p0: int = P0_DEFAULT) -> List[SubState]:
 # -----------------------------------------------------------------------------
 # One update
 # -----------------------------------------------------------------------------
+def hold_level(forget_shift: int) -> int:
+    """Hold level of the growth in Q10.22 for FORGET_SHIFT k."""
+    k = forget_shift & 15
+    if k == 0:
+        return 192 << COV_F
+    return (1 << 31) - (1 << (31 - k))
+
+
+def growth_held(cov: Sequence[int], forget_shift: int) -> bool:
+    """True when a diagonal term of Pn is at or above the hold level."""
+    level = hold_level(forget_shift)
+    return any(cov[n] >= level for n in DIAGONAL)
+
+
 def update(state: SubState, y: int, ri: int, rq: int, di: int, dq: int,
            forget_shift: int, residual: int = 0) -> SubState:
     """Returns the state after one update. Inputs are the raw integers of the
@@ -213,12 +232,14 @@ def update(state: SubState, y: int, ri: int, rq: int, di: int, dq: int,
         u_acc = acc48(g[i] * e)
         theta.append(sat(state.theta[i] + (u_acc >> (6 + k)), 32))
 
-    # Covariance write-back
+    # Covariance write-back, with the growth held when a diagonal term of the
+    # Pn read is in the upper half of its range
+    hold = growth_held(state.cov, k)
     cov = []
     for n, (i, j) in enumerate(COV_INDEX):
         q_acc = acc48(g[i] * pi[j])
         t = state.cov[n] - (q_acc >> (4 + k))
-        cov.append(sat(t + (t >> k), 32))
+        cov.append(sat(t if hold else t + (t >> k), 32))
 
     return SubState(theta, cov, (state.count + 1) & 0xFFFFFFFF, e)
 
@@ -278,7 +299,8 @@ def float_update(state: FloatState, y: float, ri: float, rq: float, di: float, d
     g = [v * inv for v in pi]
     e = y - sum(state.theta[i] * x[i] for i in range(TERMS)) - residual * x[3]
     theta = [state.theta[i] + g[i] * e / scale for i in range(TERMS)]
-    grow = 1.0 + 1.0 / scale
+    hold = any(p[i][i] >= hold_level(forget_shift) / float(1 << COV_F) for i in range(TERMS))
+    grow = 1.0 if hold else 1.0 + 1.0 / scale
     cov = [[(p[i][j] - g[i] * pi[j] / scale) * grow for j in range(TERMS)] for i in range(TERMS)]
     for i in range(TERMS):
         for j in range(i):

@@ -79,12 +79,105 @@ def delay_limits(seed, count):
     return records
 
 
+# Directions that each sub-stream leaves unexcited
+HOLD_ROLES = (
+    "r_I", "r_Q", "offset", "delay", "r_I", "r_I", "", "",
+    "r_I", "r_Q", "offset", "delay", "r_I r_Q", "", "", "",
+)
+
+# Pn_00 of sub-stream 4 is 273.375 before its step 7 and that of sub-stream 5
+# is 182.25 before its step 6. These references were found by a search with
+# the model, so that the first write lands on 256.0 exactly (held) and the
+# second on 256.0 less one LSB (grown).
+HOLD_TUNED = {
+    (4, 7): (194, -2935, 970, 0),
+    (5, 6): (538, -6484, 1479, 1908),
+}
+
+
+def growth_hold(seed, steps):
+    """Records that leave one direction of a sub-stream unexcited, so that one
+    diagonal term of Pn grows alone into the upper half of its range."""
+    rng = random.Random(seed)
+    records = []
+    for step in range(steps):
+        for sub in range(16):
+            ri, rq, di, dq = (rls.quantise_ref(rng.uniform(-0.75, 0.75)) for _ in range(4))
+            unexcited = HOLD_ROLES[sub].split()
+            if "r_I" in unexcited:
+                ri = 0
+            if "r_Q" in unexcited:
+                rq = 0
+            if "delay" in unexcited:
+                di = dq = 0
+
+            # The reference that the cleared gains leave out is held at 4.0,
+            # so that it moves with the offset term
+            if "offset" in unexcited and sub < 8:
+                rq = 4 << rls.REF_F
+            if "offset" in unexcited and sub >= 8:
+                ri = -4 << rls.REF_F
+
+            ri, rq, di, dq = HOLD_TUNED.get((sub, step), (ri, rq, di, dq))
+
+            # Sample from the cleared parameters, so e stays near zero
+            level = (rq if sub >= 8 else ri) / float(1 << rls.REF_F)
+            y = max(-2048, min(2047, int(math.floor(2048.0 * level + 0.5))))
+            records.append((sub, y, ri, rq, di, dq, 0, 0))
+    return records
+
+
 CASES = {
     "synthetic":    (lambda: synthetic(3, 600, 0.2, 0.23, 0.3), 6, 0x0A3D),
     "repeats":      (lambda: repeats(5, 400), 3, -0x1234),
     "extremes":     (lambda: extremes(7, 600), 11, 0x3FFFF),
     "delay_limits": (lambda: delay_limits(9, 3200), 2, 0x01000),
+    "growth_hold":  (lambda: growth_hold(11, 12), 1, 0x00800),
 }
+
+# Cases in which every diagonal term must hold the growth alone at least
+# once, and a diagonal term must be read at the level and one LSB below it
+EVERY_LEG = ("growth_hold",)
+
+DIAGONAL_NAMES = ("Pn_00", "Pn_11", "Pn_22", "Pn_33")
+
+
+def hold_census(name, records, trace, forget_shift):
+    level = rls.hold_level(forget_shift)
+    states = rls.initial_states()
+    sole = [0] * 4
+    several = 0
+    boundary = set()
+    for sub, after in trace:
+        cov = states[sub].cov
+        diagonal = [cov[rls.cov_index(i, i)] for i in range(4)]
+        upper = [term >= level for term in diagonal]
+        if any(upper) != rls.growth_held(cov, forget_shift):
+            sys.exit("rls_cases: %s: model hold differs from the level at sub %d" % (name, sub))
+        if sum(upper) == 1:
+            sole[upper.index(True)] += 1
+        elif any(upper):
+            several += 1
+        for i, term in enumerate(diagonal):
+            if term in (level, level - 1) and sum(upper) == upper[i]:
+                boundary.add((i, term))
+        states[sub] = after
+
+    held = sum(sole) + several
+    legs = "  ".join("%s %3d" % (DIAGONAL_NAMES[i], sole[i]) for i in range(4))
+    print("case %-13s updates %5d  held %4d  alone: %s  several %3d"
+          % (name, len(records), held, legs, several))
+    for i, term in sorted(boundary):
+        print("%19s%s read as %08x, %s" % ("", DIAGONAL_NAMES[i], term,
+                                            "held" if term >= level else "grown"))
+
+    if name in EVERY_LEG:
+        for i in range(4):
+            if not sole[i]:
+                sys.exit("rls_cases: %s: %s never holds the growth alone" % (name, DIAGONAL_NAMES[i]))
+        for term in (level, level - 1):
+            if not any(value == term for _, value in boundary):
+                sys.exit("rls_cases: %s: no diagonal term read as %08x" % (name, term))
 
 
 def write_case(name, make, forget_shift, adjust):
@@ -92,6 +185,7 @@ def write_case(name, make, forget_shift, adjust):
     last = len(records) - 1
     records[last] = tuple(records[last][:6]) + (1, records[last][7])
     trace = rls.run(records, forget_shift)
+    hold_census(name, records, trace, forget_shift)
     states = rls.initial_states()
     for sub, state in trace:
         states[sub] = state
@@ -123,7 +217,6 @@ def write_case(name, make, forget_shift, adjust):
 def main():
     for name, (make, forget_shift, adjust) in CASES.items():
         write_case(name, make, forget_shift, adjust)
-        print("case", name)
 
 
 if __name__ == "__main__":
