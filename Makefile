@@ -238,7 +238,7 @@ $(BASE_RESULTS)/6_final.gds:
 # gets a copy of it.
 VIEWS          ?= build/views
 VIEWS_THREADS  ?= 2
-VIEWS_SIGNOFF  ?= build/signoff/astilbe_tical
+VIEWS_SIGNOFF  ?= build/signoff/$(SIGNOFF_NAME)
 VIEWS_MODES     = func shift capture
 VIEWS_CORNERS   = SS FF
 VIEWS_SCRIPTS   = $(addprefix flow/,views_load.tcl views_layout.tcl views_sdc.tcl views_model.tcl views_manifest.sh) \
@@ -290,11 +290,13 @@ check-views:
 # Sign-off of the whole design, with the project's own checks
 # -----------------------------------------------------------------------------
 FINAL_ODB      = $(RESULTS)/6_final.odb
+SIGNOFF_CONFIG ?= signoff/astilbe_tical.toml
+SIGNOFF_NAME    = $(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_CORES ?= 12
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_SPEF   = build/signoff/astilbe_tical/parasitics
+SIGNOFF_SPEF   = build/signoff/$(SIGNOFF_NAME)/parasitics
 CHECK_JOBS    ?= 7
 PROJECT_CHECKS = check-clocks check-slvt check-final-floorplan check-final-scan check-occ \
                  check-reset check-occ-netlist check-switch-timing check-views
@@ -307,7 +309,7 @@ PROJECT_CHECKS = check-clocks check-slvt check-final-floorplan check-final-scan 
 # folder), once sign-off has extracted the parasitics that they read. The
 # target fails if sign-off or any of them failed.
 signoff: views
-	$(SIGNOFF_RUN) signoff/astilbe_tical.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > build/signoff_status
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > build/signoff_status
 	$(MAKE) --output-sync=target -k -j $(CHECK_JOBS) project-checks test-checks-routed; echo $$? > build/checks_status
 	@echo "sign-off status $$(cat build/signoff_status), project checks status $$(cat build/checks_status)"
 	test "$$(cat build/signoff_status) $$(cat build/checks_status)" = "0 0"
@@ -331,6 +333,78 @@ check-occ-netlist:
 
 check-switch-timing:
 	$(CLEAN_MAKE) bash scripts/switch_timing.sh $(FINAL_ODB) $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef
+
+# -----------------------------------------------------------------------------
+# Growth-hold patch of release 1.3's layout
+# -----------------------------------------------------------------------------
+# The estimator's growth hold, patched into release 1.3's routed database
+# (the eco variant of a build of commit 9abd7e1) instead of a new layout. A
+# build of this RTL from an empty folder needs none of it. The patch variant
+# synthesises the RTL, gates the growth registers of both write-back
+# channels, and then runs the ECO's slew rounds and final steps. Sign-off and
+# the project's checks read it with
+#   make signoff RESULTS=$(PATCH_RESULTS) -o $(PATCH_RESULTS)/6_final.gds
+#     VIEWS=build/views_patch SIGNOFF_CONFIG=signoff/astilbe_tical_patch.toml
+#     SIGNOFF_FLAGS="-D variant=patch -D synth=patch --record"
+PATCH_RESULTS   = $(FLOW_WORK)/results/asap7/astilbe_tical/patch
+PATCH_RUN       = $(ORFS) FLOW_VARIANT=patch ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+.PHONY: patch-growth-hold
+
+patch-growth-hold: $(PATCH_RESULTS)/6_final.gds
+
+$(PATCH_RESULTS)/1_2_yosys.v: $(wildcard rtl/*.sv rtl/macros/*.sv) flow/config.mk
+	$(PATCH_RUN) synth
+
+# The hold-level compare is mapped on its own to the kit's RVT cells, and the
+# patch places its cells.
+PATCH_LIBS      = $(foreach group,SIMPLE AO OA INVBUF, \
+                    $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib.gz))
+
+$(PATCH_RESULTS)/growth_hold_level.v: eco/growth_hold_level.v $(PATCH_RESULTS)/1_2_yosys.v
+	TMPDIR=/tmp TERM=xterm yosys -q -p "read_verilog $<; synth -top growth_hold_level -flatten; \
+	  abc $(addprefix -liberty ,$(PATCH_LIBS)) -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*; \
+	  opt_clean -purge; write_verilog -noattr -noexpr $@"
+
+$(PATCH_RESULTS)/eco_route.odb: $(PATCH_RESULTS)/growth_hold_level.v $(RESULTS)/6_final.odb eco/growth_hold.tcl \
+                                constraints/func.sdc $(ECO_COMMON)
+	cp -rn $(FLOW_WORK)/objects/asap7/astilbe_tical/eco/. $(FLOW_WORK)/objects/asap7/astilbe_tical/patch/
+	$(PATCH_RUN) run RUN_SCRIPT=$(CURDIR)/eco/growth_hold.tcl RUN_LOG_NAME_STEM=growth_hold \
+	  ECO_INPUT=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef \
+	  ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_CELLS=$< ECO_OUTPUT=$@
+
+$(PATCH_RESULTS)/eco_route.spef: $(PATCH_RESULTS)/eco_route.odb flow/eco_extract.tcl
+	$(PATCH_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_route \
+	  ECO_INPUT=$< ECO_SPEF=$@
+
+$(PATCH_RESULTS)/6_1_fill.odb: $(PATCH_RESULTS)/eco_route.spef flow/eco_slew.tcl flow/eco_far_loads.tcl \
+                               flow/eco_hold.tcl flow/eco_extract.tcl constraints/func.sdc \
+                               constraints/shift.sdc $(ECO_COMMON)
+	rm -f $(PATCH_RESULTS)/eco_slew_* $(PATCH_RESULTS)/eco_hold_*
+	input=$(PATCH_RESULTS)/eco_route.odb; spef=$<; \
+	for round in $$(seq 1 $(ECO_SLEW_ROUNDS)); do \
+	  $(PATCH_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold_$$round \
+	    ECO_INPUT=$$input ECO_SPEF=$$spef ECO_SDC=$(CURDIR)/constraints/shift.sdc \
+	    ECO_OUTPUT=$(PATCH_RESULTS)/eco_hold_$$round.odb ECO_CHANGES=$(PATCH_RESULTS)/eco_hold_$$round.changes || exit 1; \
+	  held=$$(cat $(PATCH_RESULTS)/eco_hold_$$round.changes) || exit 1; \
+	  $(PATCH_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew_$$round \
+	    ECO_INPUT=$(PATCH_RESULTS)/eco_hold_$$round.odb ECO_SPEF=$$spef ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	    ECO_PRIOR_CHANGES=$$held \
+	    ECO_OUTPUT=$(PATCH_RESULTS)/eco_slew_$$round.odb ECO_CHANGES=$(PATCH_RESULTS)/eco_slew_$$round.changes || exit 1; \
+	  input=$(PATCH_RESULTS)/eco_slew_$$round.odb; \
+	  changes=$$(cat $(PATCH_RESULTS)/eco_slew_$$round.changes) || exit 1; \
+	  echo "slew round $$round changed $$changes cells ($$held for shift-mode hold)"; \
+	  if [ "$$changes" = 0 ]; then cp $$input $@; exit 0; fi; \
+	  spef=$(PATCH_RESULTS)/eco_slew_$$round.spef; \
+	  $(PATCH_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_slew_$$round \
+	    ECO_INPUT=$$input ECO_SPEF=$$spef || exit 1; \
+	done; \
+	echo "slew rounds did not converge in $(ECO_SLEW_ROUNDS) rounds"; exit 1
+	cp $(BASE_RESULTS)/6_final.sdc $(PATCH_RESULTS)/6_1_fill.sdc
+
+$(PATCH_RESULTS)/6_final.gds: $(PATCH_RESULTS)/6_1_fill.odb
+	$(PATCH_RUN) do-6_report
+	$(PATCH_RUN) do-gds
 
 # -----------------------------------------------------------------------------
 # Layout picture by unit

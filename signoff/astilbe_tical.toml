@@ -12,9 +12,10 @@ related_clocks = [["clk_smp", "clk_cfg"]]
 [vars]
 flow    = "build/flow"
 variant = "eco"
+synth   = "base"
 
 [files]
-synth = "$flow/results/asap7/astilbe_tical/base/1_2_yosys.v"
+synth = "$flow/results/asap7/astilbe_tical/$synth/1_2_yosys.v"
 odb   = "$flow/results/asap7/astilbe_tical/$variant/6_final.odb"
 gds   = "$flow/results/asap7/astilbe_tical/$variant/6_final.gds"
 
