@@ -129,10 +129,102 @@ The fixed-point error is two orders of magnitude below the error that the
 noise leaves in the float result, so the formats do not limit the estimate.
 The offset carries the largest fixed-point error (0.02 ADC LSB), from the
 floor of e. In the same runs the operands used at most 33% of their range
-(e) and Pn stayed below 48. At an amplitude of 0.15 full scale Pn_33 reaches
-422, so the Q10.22 covariance holds signals down to about 0.13 full scale per
-reference unit. Below that Pn saturates, which slows the delay estimate but
-does not make the recursion unstable.
+(e) and Pn stayed below 48.
+
+The study script (``model/study/fixed_point.py``) repeats the comparison at
+every FORGET_SHIFT from 0 to 15, at SYM_STEP 0x1000, 0x2A00, 0x4000, 0x8000
+and 0xFF00 (the range of Reference Generator, Symbol Position), and at levels
+from 0.13 to 0.45 full scale per reference unit, with the growth hold in the
+fixed-point and the float run alike. Its recursion part (``fixed_point.py rls
+--seeds 3 --levels 0.13,0.45``, 4,000 samples up to k = 6 and 12,000 above)
+gives the largest differences below, over the 16 sub-streams and the ten
+points of each k. Pn max is the largest term written, Saturated counts the
+terms written at the limit of Q10.22, and Held is the share of updates that
+held the growth.
+
+==  ==========  =======  =======  ==========  =======  =======  ======  =========  ======
+k   Float a, b  Float c  Float d  Truth a, b  Truth c  Truth d  Pn max  Saturated  Held %
+==  ==========  =======  =======  ==========  =======  =======  ======  =========  ======
+0   4.8e-05     3.9e-05  4.6e-04  6.3e-03     3.5e-03  1.2e-02  383.7   0          38.0
+1   1.9e-05     2.1e-05  1.5e-03  6.4e-03     1.4e-03  8.7e-03  383.8   0          29.4
+2   1.2e-05     1.4e-05  3.3e-04  6.5e-03     8.4e-04  8.0e-03  480.0   0          21.6
+3   5.4e-06     1.4e-05  1.2e-04  6.1e-03     7.7e-04  5.8e-03  504.0   0          17.5
+4   2.6e-06     1.3e-05  5.3e-05  5.5e-03     6.7e-04  6.8e-03  510.0   0          14.2
+5   2.0e-06     1.2e-05  2.5e-05  5.2e-03     5.7e-04  2.7e-02  511.5   0          11.0
+6   1.6e-06     1.1e-05  2.0e-05  5.0e-03     7.5e-04  5.5e-02  511.9   0          6.9
+7   1.2e-06     1.1e-05  1.7e-05  5.0e-03     2.7e-04  4.1e-02  512.0   0          9.0
+8   7.4e-07     1.0e-05  5.7e-06  4.9e-03     2.0e-04  6.6e-02  512.0   0          4.3
+9   7.5e-07     1.0e-05  8.0e-06  4.0e-03     2.9e-04  8.3e-02  280.5   0          0.0
+10  1.2e-06     1.1e-05  6.1e-06  2.0e-02     1.5e-03  8.6e-02  67.5    0          0.0
+11  1.3e-06     1.0e-05  7.4e-06  5.9e-02     4.4e-03  9.2e-02  32.7    0          0.0
+12  1.3e-06     8.8e-06  4.2e-06  1.3e-01     9.3e-03  9.9e-02  22.8    0          0.0
+13  1.6e-06     6.9e-06  3.4e-06  2.4e-01     1.5e-02  1.0e-01  19.0    0          0.0
+14  3.2e-06     5.2e-06  3.7e-06  3.9e-01     2.0e-02  1.1e-01  17.4    0          0.0
+15  4.8e-06     3.8e-06  3.0e-06  5.5e-01     2.1e-02  1.0e-01  16.7    0          0.0
+==  ==========  =======  =======  ==========  =======  =======  ======  =========  ======
+
+No term saturates at any k (512.0 is a term just below the limit, rounded).
+From k = 9 up the runs last only a few memories of 2^k + 1 updates, and from
+k = 10 up a and b still carry part of their start values, so the error
+against the truth grows there.
+
+The calibration case runs the whole chain (tical_model.system). Both symbol
+stores hold raised-cosine QPSK, the converters are at the level under test
+(plus or minus 3% per sub-stream) with a carrier phase of 0.3 rad, offsets up
+to 0.004 full scale and 0.5 ADC LSB of noise, and the sub-stream delays are
+0.34 sample plus skews of up to 0.03 sample. SF_LEN is 59999 and EST_MACS 2.
+Entry 0 takes four 64-word occurrences at SPACING 12672 from position 0 and
+entry 1 a 32-word LAST field at position 50816, so an estimate has 72 updates
+of each sub-stream. ``fixed_point.py case`` runs it at every k, the five
+rates, levels of 0.13, 0.2, 0.3 and 0.45 full scale and seeds 0 to 7, with
+ten estimates a run (2,560 runs, 47 minutes on four processes). A run in
+which the hold acted is repeated with the recursion in double precision,
+without the hold and without saturation (the exact chain). The table below
+gives, for each k, the largest timing-phase error against the mean delay
+over the ten estimates (Worst T) and over the sixth to tenth (Settled T),
+Settled T of the exact chain (Exact T), the largest lane skew and gain
+errors at the tenth estimate, and the runs whose Settled T is above 0.005
+sample (Runs off).
+
+==  ====  =======  =========  =======  ======  ======  ======  =========  =========  ========  ======
+k   Runs  Worst T  Settled T  Exact T  Skew    Gain    Pn max  Saturated  Runs sat.  Runs off  Held %
+==  ====  =======  =========  =======  ======  ======  ======  =========  =========  ========  ======
+0   160   0.0710   0.0014     0.0051   0.0093  0.0080  383.9   0          0          0         37.8
+1   160   0.0854   0.0012     0.0038   0.0078  0.0046  384.0   0          0          0         28.7
+2   160   0.1447   0.0014     0.0026   0.0077  0.0028  480.0   0          0          0         20.4
+3   160   0.2325   0.0135     0.0014   0.0080  0.0024  504.0   0          0          3         16.6
+4   160   0.2966   0.0617     0.0009   0.0171  0.0024  510.0   0          0          10        14.1
+5   160   0.3326   0.1535     0.0011   0.0351  0.0022  511.5   0          0          17        11.9
+6   160   0.3379   0.2478     0.1229   0.0371  0.0020  511.9   0          0          76        9.0
+7   160   0.3396   0.3180     0.3180   0.0373  0.0087  512.0   0          0          160       4.1
+8   160   0.3402   0.3355     -        0.0510  0.0581  253.7   0          0          160       0.0
+9   160   0.3404   0.3385     -        0.0526  0.0946  64.0    0          0          160       0.0
+10  160   0.3402   0.3395     -        0.0600  0.1131  31.9    0          0          160       0.0
+11  160   0.3436   0.3399     -        0.0662  0.1489  22.5    0          0          160       0.0
+12  160   0.3460   0.3400     -        0.0670  0.1587  18.9    0          0          160       0.0
+13  160   0.3473   0.3431     -        0.0655  0.1426  17.4    0          0          160       0.0
+14  160   0.3477   0.3475     -        0.0633  0.1122  16.7    0          0          160       0.0
+15  160   0.3483   0.3483     -        0.0577  0.0840  16.3    0          0          160       0.0
+==  ====  =======  =========  =======  ======  ======  ======  =========  =========  ========  ======
+
+No term saturated in any run. Where the hold acts, the estimate follows the
+exact chain within 0.005 sample, except at SYM_STEP 0x1000 and levels up to
+0.3 full scale from k = 3 to 6, and at 0x2A00 and 0.13 full scale at k = 6.
+There r' is small, and the exact chain takes Pn to between 1,500 and 37,000,
+beyond Q10.22. The hold keeps Pn below 512, so the delay estimate converges
+more slowly, and Settled T is up to 0.0135, 0.0617, 0.1535 and 0.2478 sample
+at k = 3 to 6 against 0.0005 to 0.1229 in the exact chain. From k = 7 up no
+run has settled by the sixth estimate in either chain, because the start
+value Pn = 16 I still outweighs 72 updates an estimate, so those rows describe
+the start-up and not the formats. The same script on the model without the
+hold (k = 0 to 4, seeds 0 to 3, 80 runs of each k) found saturated terms in
+76, 63, 47, 37 and 28 of the runs and a Settled T above 0.005 sample in 76,
+57, 28, 6 and 4 of them.
+
+The grid leaves out other seeds, SYM_STEP below 0x1000, EST_MACS 4 and 6,
+other carrier phases, delays and noise levels, a change of FORGET_SHIFT
+between estimates and more than ten estimates. It runs the model only, and
+the testbench's vectors hold the RTL to the model.
 
 Lane Program
 ------------
