@@ -2264,6 +2264,11 @@ module astilbe_tical_tb;
     return term == 32'h7FFF_FFFF || term == 32'h8000_0000;
   endfunction
 
+  // Hold level in Q10.22 for FORGET_SHIFT k
+  function automatic logic [31:0] hold_level(input int shift);
+    return (shift == 0) ? 32'h3000_0000 : 32'h8000_0000 - (32'h8000_0000 >> shift);
+  endfunction
+
   // States at each check point that follows an estimate. They are read under
   // HOLD with the stream paused, so no update falls between two reads.
   task automatic check_points();
@@ -2272,6 +2277,7 @@ module astilbe_tical_tb;
     logic [31:0] low;
     logic [31:0] high;
     logic [31:0] diagonal;
+    logic [31:0] level;
     logic [63:0] expected;
     int          base;
     int          word;
@@ -2283,6 +2289,7 @@ module astilbe_tical_tb;
     real         tolerance;
 
     true_timing = real'($signed(scn_expect[8][17:0])) / 65536.0;
+    level = hold_level(int'(point_expect[1][3:0]));
     estimates = 0;
     for (int k = 0; k <= scn_superframes; k++) begin
       wait (stream_paused);
@@ -2315,7 +2322,7 @@ module astilbe_tical_tb;
         if (word >= 128 && word % 8 inside {0, 2, 3, 4}) begin
           diagonal = (word % 8 < 3) ? low : high;
           if (real'($signed(diagonal)) > largest) largest = real'($signed(diagonal));
-          if (!diagonal[31] && diagonal[30]) upper_terms++;
+          if (!diagonal[31] && diagonal >= level) upper_terms++;
         end
       end
 
@@ -2328,8 +2335,8 @@ module astilbe_tical_tb;
                       real'($signed(timing)) / 65536.0, true_timing));
       $display("check point %0d: %0d updates held in the model, timing phase %0.4f, mean delay %0.4f",
                k, point_expect[base][31:0], real'($signed(timing)) / 65536.0, true_timing);
-      $display("check point %0d: largest diagonal term %0.1f, %0d diagonal terms of 256 or more", k,
-               largest / 4194304.0, upper_terms);
+      $display("check point %0d: largest diagonal term %0.1f, %0d diagonal terms at or above the hold level %0.4f",
+               k, largest / 4194304.0, upper_terms, real'(level) / 4194304.0);
       estimates++;
 
       write_reg(REG_EST_CTRL, control);

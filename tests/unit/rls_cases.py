@@ -94,14 +94,47 @@ HOLD_TUNED = {
     (5, 6): (538, -6484, 1479, 1908),
 }
 
+# Tuned records for the other shifts, from the same kind of search. The first
+# record of a sub-stream here changes only r_I, to 100 (0.024), so that Pn_00
+# gains off-diagonal terms and a later record can move it by any number of
+# LSB. Each later record comes in an update that holds the growth, because its
+# Pn_00 is above the level, and pulls Pn_00 down to the level exactly or to
+# one LSB below it.
+SHIFT_TUNED = {
+    0: {
+        (4, 2): (100, -2264, -847, 2402),
+        (4, 4): (-190, -1680, -251, 0),
+        (5, 2): (100, 964, 1175, 519),
+        (5, 4): (-186, 810, 900, 0),
+    },
+    2: {
+        (4, 10): (100, -2605, -1762, 996),
+        (4, 15): (-170, -1323, -693, 0),
+        (5, 10): (100, -1205, 1382, 1192),
+        (5, 15): (-169, -507, 121, 0),
+    },
+    6: {
+        (4, 200): (100, -1097, 228, 2779),
+        (4, 223): (-94, -236, 487, 0),
+        (5, 200): (100, 2338, -1100, 1561),
+        (5, 223): (-94, 1643, -122, 0),
+    },
+    # One sub-stream reads both, one LSB below the level first
+    10: {
+        (4, 3400): (100, -2423, -589, -2036),
+        (4, 3550): (53, -1290, -4019, 0),
+        (4, 3552): (-181, -1843, 848, 0),
+    },
+}
 
-def growth_hold(seed, steps):
+
+def growth_hold(seed, steps, tuned=HOLD_TUNED, subs=range(16)):
     """Records that leave one direction of a sub-stream unexcited, so that one
-    diagonal term of Pn grows alone into the upper half of its range."""
+    diagonal term of Pn grows alone up to the hold level."""
     rng = random.Random(seed)
     records = []
     for step in range(steps):
-        for sub in range(16):
+        for sub in subs:
             ri, rq, di, dq = (rls.quantise_ref(rng.uniform(-0.75, 0.75)) for _ in range(4))
             unexcited = HOLD_ROLES[sub].split()
             if "r_I" in unexcited:
@@ -118,7 +151,7 @@ def growth_hold(seed, steps):
             if "offset" in unexcited and sub >= 8:
                 ri = -4 << rls.REF_F
 
-            ri, rq, di, dq = HOLD_TUNED.get((sub, step), (ri, rq, di, dq))
+            ri, rq, di, dq = tuned.get((sub, step), (ri, rq, di, dq))
 
             # Sample from the cleared parameters, so e stays near zero
             level = (rq if sub >= 8 else ri) / float(1 << rls.REF_F)
@@ -127,17 +160,27 @@ def growth_hold(seed, steps):
     return records
 
 
+# A diagonal term grows from 16.0 by at most a factor of 1 + 2^-k in each
+# update, so above FORGET_SHIFT 10 it needs more than the 4096 records of the
+# unit testbench to reach the hold level. No case reaches it at k = 11 to 15.
 CASES = {
-    "synthetic":    (lambda: synthetic(3, 600, 0.2, 0.23, 0.3), 6, 0x0A3D),
-    "repeats":      (lambda: repeats(5, 400), 3, -0x1234),
-    "extremes":     (lambda: extremes(7, 600), 11, 0x3FFFF),
-    "delay_limits": (lambda: delay_limits(9, 3200), 2, 0x01000),
-    "growth_hold":  (lambda: growth_hold(11, 12), 1, 0x00800),
+    "synthetic":       (lambda: synthetic(3, 600, 0.2, 0.23, 0.3), 6, 0x0A3D),
+    "repeats":         (lambda: repeats(5, 400), 3, -0x1234),
+    "extremes":        (lambda: extremes(7, 600), 11, 0x3FFFF),
+    "delay_limits":    (lambda: delay_limits(9, 3200), 2, 0x01000),
+    "growth_hold":     (lambda: growth_hold(11, 12), 1, 0x00800),
+    "growth_hold_k0":  (lambda: growth_hold(11, 6, SHIFT_TUNED[0]), 0, 0x00800),
+    "growth_hold_k2":  (lambda: growth_hold(11, 17, SHIFT_TUNED[2]), 2, 0x00800),
+    "growth_hold_k6":  (lambda: growth_hold(11, 225, SHIFT_TUNED[6], (4, 5)), 6, 0x00800),
+    "growth_hold_k10": (lambda: growth_hold(11, 3554, SHIFT_TUNED[10], (4,)), 10, 0x00800),
 }
 
-# Cases in which every diagonal term must hold the growth alone at least
-# once, and a diagonal term must be read at the level and one LSB below it
-EVERY_LEG = ("growth_hold",)
+# Cases that must read a diagonal term at the hold level and one LSB below
+# it, each with no other term at or above the level
+BOUNDARY = ("growth_hold", "growth_hold_k0", "growth_hold_k2", "growth_hold_k6", "growth_hold_k10")
+
+# Cases in which every diagonal term must also hold the growth alone
+EVERY_LEG = ("growth_hold", "growth_hold_k0", "growth_hold_k2")
 
 DIAGONAL_NAMES = ("Pn_00", "Pn_11", "Pn_22", "Pn_33")
 
@@ -165,19 +208,34 @@ def hold_census(name, records, trace, forget_shift):
 
     held = sum(sole) + several
     legs = "  ".join("%s %3d" % (DIAGONAL_NAMES[i], sole[i]) for i in range(4))
-    print("case %-13s updates %5d  held %4d  alone: %s  several %3d"
+    print("case %-15s updates %5d  held %4d  alone: %s  several %3d"
           % (name, len(records), held, legs, several))
     for i, term in sorted(boundary):
-        print("%19s%s read as %08x, %s" % ("", DIAGONAL_NAMES[i], term,
+        print("%21s%s read as %08x, %s" % ("", DIAGONAL_NAMES[i], term,
                                             "held" if term >= level else "grown"))
 
     if name in EVERY_LEG:
         for i in range(4):
             if not sole[i]:
                 sys.exit("rls_cases: %s: %s never holds the growth alone" % (name, DIAGONAL_NAMES[i]))
+    if name in BOUNDARY:
         for term in (level, level - 1):
             if not any(value == term for _, value in boundary):
                 sys.exit("rls_cases: %s: no diagonal term read as %08x" % (name, term))
+
+
+def moved_level_states(records, forget_shift, offset):
+    """Final states with the hold level moved by offset LSB. The model's own
+    level is swapped for the run, because the hold test reads it."""
+    level = rls.hold_level
+    rls.hold_level = lambda shift: level(shift) + offset
+    try:
+        states = rls.initial_states()
+        for sub, state in rls.run(records, forget_shift):
+            states[sub] = state
+    finally:
+        rls.hold_level = level
+    return states
 
 
 def write_case(name, make, forget_shift, adjust):
@@ -189,6 +247,13 @@ def write_case(name, make, forget_shift, adjust):
     states = rls.initial_states()
     for sub, state in trace:
         states[sub] = state
+
+    # A level one LSB off must show in the expected state
+    if name in BOUNDARY:
+        for offset in (1, -1):
+            moved = moved_level_states(records, forget_shift, offset)
+            if all(a.theta == b.theta and a.cov == b.cov for a, b in zip(moved, states)):
+                sys.exit("rls_cases: %s: a level moved by %+d LSB leaves the state unchanged" % (name, offset))
 
     folder = ROOT / "tests" / "cases" / "rls" / name
     folder.mkdir(parents=True, exist_ok=True)
