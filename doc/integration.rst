@@ -12,15 +12,17 @@ Astilbe-TICAL is delivered as one hardened block, ``astilbe_tical``, flat in
 ASAP7 and built for 1.0 GHz in the SS corner (0.63 V, 100 C). Its die is
 226.476 x 163.080 µm with the long side east-west, around a core of 222.156 x
 158.760 µm that is derived in the Astilbe-TICAL Specification, section 16.
-After the ECO of run route19 it holds 111,399 placed cells and 10 SRAM macros.
+After the ECO and the growth-hold patch of run route20 it holds 111,558
+placed cells and 10 SRAM macros.
 Signals use M1 to M7, and M8 and M9 carry power.
 
 The chip contains two instances, one for each polarization. Each instance has
 its own converter pair, frame strobe, AXI4-Lite port, resets and pass-through
 bus, and both instances use the same views. The figures in these notes come
-from run route19, the layout of release 1.3 after its ECO: sign-off, the
-project's clock report on sign-off's parasitics, and the view check on the
-same database.
+from run route20, the layout of release 1.4 (route19's final database with
+the growth-hold patch): sign-off, the project's clock report on sign-off's
+parasitics, and the view check on the same database. The driving-cell
+figures of the timing models come from route19.
 
 Clocks
 ======
@@ -52,28 +54,28 @@ domains do. The insertion delays below run from the source pin to every
 register and SRAM clock pin of the domain. They are late arrivals with the 5%
 derate, from an ideal edge at a BUFx4_ASAP7_75t_R that drives the pin, and the
 chip balances its own tree against them. The figures are those of the
-project's clock report on sign-off's parasitics of run route19.
+project's clock report on sign-off's parasitics of run route20.
 
 ========  =======  ========  ==============  ==============
 Domain    Mode     Pin       SS (ps)         FF (ps)
 ========  =======  ========  ==============  ==============
-clk_smp   func     clk_smp   218.6 to 277.7  137.3 to 176.8
-clk_smp   shift    scan_clk  268.4 to 315.1  164.8 to 219.9
-clk_smp   capture  clk_smp   268.2 to 309.9  164.8 to 205.7
-clk_est   func     clk_est   223.9 to 294.1  145.1 to 194.1
-clk_est   shift    scan_clk  289.8 to 344.7  181.7 to 240.9
-clk_est   capture  clk_est   276.4 to 331.3  174.1 to 223.2
-clk_cfg   func     clk_cfg   196.3 to 229.4  125.3 to 150.7
-clk_cfg   shift    scan_clk  226.0 to 255.6  143.9 to 176.6
-clk_cfg   capture  scan_clk  226.0 to 255.6  143.9 to 176.6
-clk_fec   func     clk_fec   184.4 to 230.1  122.2 to 145.1
-clk_fec   shift    scan_clk  209.2 to 230.1  144.5 to 165.6
-clk_fec   capture  scan_clk  209.2 to 230.1  144.5 to 165.6
+clk_smp   func     clk_smp   218.5 to 277.7  137.2 to 176.9
+clk_smp   shift    scan_clk  268.4 to 315.2  164.8 to 220.0
+clk_smp   capture  clk_smp   268.1 to 310.0  164.8 to 205.8
+clk_est   func     clk_est   223.9 to 294.1  145.0 to 194.2
+clk_est   shift    scan_clk  289.8 to 344.8  181.7 to 240.9
+clk_est   capture  clk_est   276.3 to 331.3  174.1 to 223.2
+clk_cfg   func     clk_cfg   196.4 to 229.4  125.3 to 152.6
+clk_cfg   shift    scan_clk  226.1 to 257.3  143.9 to 178.4
+clk_cfg   capture  scan_clk  226.1 to 257.3  143.9 to 178.4
+clk_fec   func     clk_fec   184.6 to 230.1  122.3 to 145.1
+clk_fec   shift    scan_clk  209.4 to 230.2  144.5 to 166.0
+clk_fec   capture  scan_clk  209.4 to 230.2  144.5 to 166.0
 ========  =======  ========  ==============  ==============
 
 The specification limits the insertion delay to 350 ps and the spread to 80
-ps in every domain and mode. In route19 the insertion delay is at most
-344.7 ps (clk_est, shift, SS) and the spread at most 70.2 ps (clk_est, func,
+ps in every domain and mode. In route20 the insertion delay is at most
+344.8 ps (clk_est, shift, SS) and the spread at most 70.2 ps (clk_est, func,
 SS). The
 Liberty models of section 8 carry each clock pin's earliest and latest
 insertion delay as clock tree arcs, without the driver and the derate.
@@ -250,12 +252,12 @@ The specification limits the static IR drop to 3% per rail, and in the chip
 the drops of the chip's grid and of the block add up. Sign-off measures the
 block's share with every point of the M9 straps held at the supply, at the TT
 corner (0.70 V) and the power below. The block then takes 2.52% (17.6 mV) on
-VDD and 2.30% (16.1 mV) on VSS in run route19. The chip's grid, from its
+VDD and 2.30% (16.1 mV) on VSS in run route20. The chip's grid, from its
 supply to every point of those straps, may therefore add at most 0.48%
 (3.4 mV) on VDD and 0.70% (about 4.9 mV) on VSS.
 
 The power figures below are those of sign-off's workload run on the routed
-block of run route19, at TT. The specification's macro powers, taken from the
+block of run route20, at TT. The specification's macro powers, taken from the
 block's limits, are added to each macro's own Liberty power. The macros' views
 are typical-only, so every macro figure is an estimate.
 
@@ -319,18 +321,18 @@ SPEF views and compares its worst slack with sign-off's for the same database.
 It fails on a difference of more than 1 ps, on an SDC that reads another file,
 and on a view that is missing, warns or leaves a loaded net without
 parasitics. It needs sign-off's report of the same database, so it runs after
-sign-off and is not part of ``make views``. The results for run route19 are
+sign-off and is not part of ``make views``. The results for run route20 are
 given below, in ps, and no pair differed by more than 0.001 ps.
 
 =======  ======  ==========  ==============  =========  =============
 Mode     Corner  Setup view  Setup sign-off  Hold view  Hold sign-off
 =======  ======  ==========  ==============  =========  =============
-func     SS      7.089       7.089           39.845     39.845
-shift    SS      98.222      98.222          32.970     32.970
-capture  SS      7.089       7.089           39.433     39.433
-func     FF      289.537     289.537         9.034      9.034
-shift    FF      289.537     289.537         5.793      5.793
-capture  FF      289.537     289.537         9.034      9.034
+func     SS      7.011       7.011           39.907     39.907
+shift    SS      98.170      98.170          33.060     33.060
+capture  SS      7.011       7.011           39.338     39.338
+func     FF      289.539     289.539         9.024      9.024
+shift    FF      289.539     289.539         5.647      5.647
+capture  FF      289.539     289.539         9.024      9.024
 =======  ======  ==========  ==============  =========  =============
 
 Timing Models

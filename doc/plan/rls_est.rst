@@ -216,8 +216,9 @@ more slowly, and Settled T is up to 0.0135, 0.0617, 0.1535 and 0.2478 sample
 at k = 3 to 6 against 0.0005 to 0.1229 in the exact chain. From k = 7 up no
 run has settled by the sixth estimate in either chain, because the start
 value Pn = 16 I still outweighs 72 updates an estimate, so those rows describe
-the start-up and not the formats. The same script on the model without the
-hold (k = 0 to 4, seeds 0 to 3, 80 runs of each k) found saturated terms in
+the start-up and not the formats. An earlier version of the script, whose
+printed rows the present one reproduces, ran the model without the hold
+(k = 0 to 4, seeds 0 to 3, 80 runs of each k) and found saturated terms in
 76, 63, 47, 37 and 28 of the runs and a Settled T above 0.005 sample in 76,
 57, 28, 6 and 4 of them.
 
