@@ -104,9 +104,16 @@ In the model, with both converters at 0.4 of full scale, 0.5 LSB of noise,
 FORGET_SHIFT 6, 72 updates of each sub-stream per estimate and sub-stream
 delays of 0.30 sample on average with skews of up to 0.06 sample, the timing
 phase settles within 0.0005 sample of the mean delay and every lane delay
-within 0.0015 sample of its sub-stream's delay (0.0008 sample from SYM_STEP
-0x2A00 up). These figures hold from the ninth to the twelfth estimate at each
-SYM_STEP tried, 0x1000, 0x2A00, 0x3300, 0x4000, 0x5500, 0x8000 and 0xFF00.
+within 0.0015 sample of its sub-stream's delay (0.0017 sample at SYM_STEP
+0x8000). These figures hold from the ninth to the twelfth estimate at each
+SYM_STEP tried from 0x2A00 to 0xFF00 (0x2A00, 0x3300, 0x4000, 0x5500, 0x8000
+and 0xFF00), over 64 sets of symbols and noise (``model/study/settling.py``,
+seeds 0 to 63). At SYM_STEP 0x1000 the derivative per sample time is a
+quarter of its size at 0x4000, the delay term's covariance reaches the hold
+level (Estimator, Recursion) in every set, and the estimate settles later. T
+is within 0.007 sample of the mean delay at the ninth estimate and within
+0.002 at the twelfth, and every lane delay within 0.016 sample at the ninth
+and 0.0045 at the twelfth.
 
 Window and Sums
 ---------------

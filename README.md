@@ -246,15 +246,22 @@ check passes on route20, the growth-hold patch of route19's database.
 - **Utilisation margin.** The floorplan check passes at 52.9988% against
   52 +- 1%, with the die at its outline limit, so the RTL cannot grow
   without giving area back elsewhere.
-- **Estimator at low rates and levels.** With the growth hold no
-  covariance term saturates at any FORGET_SHIFT (specification, Fixed-Point
-  Study). At SYM_STEP 0x1000 and levels up to 0.3 of full scale from
-  FORGET_SHIFT 3 to 6 the rule would need Pn of 1,500 to 37,000, beyond
-  Q10.22, and the delay estimate converges slowly there: after ten
-  estimates T is still up to 0.25 sample off at k = 6 and 0.13 of full
-  scale, against 0.12 for the recursion in double precision. At SYM_STEP
-  0x0800 and below the timing phase had not settled after 12 estimates (T
-  still 0.047 to 0.25 sample off), because the fit converges slowly there.
+- **Estimator at low rates and levels.** With the growth hold no covariance
+  term saturates at any FORGET_SHIFT (specification, Fixed-Point Study). At
+  SYM_STEP 0x1000 and FORGET_SHIFT 6 the delay term's covariance reaches the
+  hold level at every level tried up to 0.45 of full scale, so the delay
+  estimate settles later. At 0.4 (`model/study/settling.py`, 64 sets, up to
+  3,763 held updates a run) T is up to 0.007 sample off at the ninth
+  estimate and 0.002 at the twelfth (specification, Reference Generator,
+  Symbol Position); at 0.45 (`model/study/fixed_point.py case`, 8 sets, up
+  to 1,126 held updates) up to 0.0017 at the ninth, against 0.0010 for the
+  recursion in double precision. At levels up to 0.3 from FORGET_SHIFT 3 to
+  6 the rule would need Pn of 1,500 to 37,000, beyond Q10.22, and the delay
+  estimate converges slowly there: from the sixth to the tenth estimate T is
+  still up to 0.25 sample off at k = 6 and 0.13 of full scale, against 0.12
+  for the recursion in double precision. At SYM_STEP 0x0800 and below the
+  timing phase had not settled after 12 estimates (T still 0.047 to 0.25
+  sample off), because the fit converges slowly there.
 - **Growth-hold tests.** The unit cases pin the hold level to the LSB at
   FORGET_SHIFT 0, 1, 2, 6 and 10 and make each diagonal term hold alone at
   k = 1; at k = 11 to 15 the bench's 4,096 records cannot reach the level,
